@@ -68,3 +68,9 @@ min = 1990
 [[goal]]
 figure = "bench_drain_cycles_per_tile"
 max = 64
+
+# outline: two rows of four partitions about the spine, channels at most 10 um,
+# 599.2 x 296.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 177700
