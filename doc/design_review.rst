@@ -16,6 +16,9 @@ levels and corners, the clock and power plans, and the design's own hazards.
 Only faults that could be shown with a failing case were kept, and the plan
 was corrected for each one. Findings 1 to 14 come from that check. Findings
 15 to 19 were found later by the same method, when the architecture changed.
+Findings 20 to 23 come from a reading of the first full pass (R10) and led to
+RTL changes after the freeze. The changed sections were then read on their
+own with concrete cases, which gave findings 24 to 32.
 
 2 Findings
 ==========
@@ -201,3 +204,112 @@ their ``+test=`` argument, and protocol models by their file under
        applied over time, then x, then y, which always sums to 8.
      - +test=random (every bin against the reference model),
        +test=directed (splits at fractions 0, 4, 8 and 15)
+   * - 20
+     - LANES = 1 and 4 elaborate but do not work: the slot table, crossbar
+       and bank pipelines are written for eight banks, and a trial at 4 gave
+       23 cells fewer than 2. The requirements accept one to four lanes.
+     - Medium
+     - Bank decode, slot lookup fields, arbitration onto the macro ports and
+       the drain's reads follow each setting's word layout (sections 5.1,
+       5.2 and 11). LANES = 2 is proved equal to the frozen RTL.
+     - ``make lanes-check`` (twelve runs at LANES = 1 and 4, with
+       +test=hotstripe), ``make lanes-eq`` (R11)
+   * - 21
+     - The NPU learns that window n is complete only when a tile of window
+       n + 1 arrives, up to 10 ms later, and never for a window that touched
+       no tile.
+     - Medium
+     - An end mark beat (TUSER bit 15) for every window, in order, once the
+       merger has the window's end from all partitions (Interface
+       Specification, section 2.7).
+     - Every run's scoreboard (each end mark the next window, tiles only of
+       the oldest open window), +test=backpressure (270 empty windows, three
+       long stalls, numbers past 255), +test=core_reset (reset in mid-drain)
+   * - 22
+     - The csr_clk divider flop is cleared while both resets are asserted
+       and released asynchronously, the only untimed release in the block.
+     - Low
+     - The divider's reset goes through a synchronizer on core_clk, and the
+       flop resets synchronously. csr_clk_out first rises after core_clk
+       edge 4.
+     - ``make reset-check-rtl`` (first pulse cycle), +test=core_reset and
+       +test=csr_reset, sign-off crossings (reset entry)
+   * - 23
+     - The partitions' st_idle has no consumer at the top, so its cells serve
+       nothing, and software cannot tell when the block has drained.
+     - Low
+     - STATUS.IDLE (section 3.4 of the Interface Specification).
+     - Every run (IDLE within 24 cycles of the last transfer), +test=directed
+       and +test=drops (IDLE low while work is held)
+   * - 24
+     - With SPILL 0 the text says that the drain never delays events. At
+       LANES = 2 window 0 holds slot 0, window 1 holds none in the
+       partition, and window 2 (tag 2) takes slot 1 in the same half, so
+       its events meet the drain of slot 0 on the same macros.
+     - Medium
+     - Section 4.5 of the Interface Specification states when the drain and
+       events meet at each setting and the longest wait.
+     - +test=directed (windows n and n + 2 under SPILL 0 with a stalled,
+       then released NPU)
+   * - 25
+     - At LANES = 1 the four reads of a row use the same two banks, so an
+       event blocked by the drain waits more than the one cycle stated.
+     - Low
+     - Section 4.5 gives the drain priority, whole-footprint grants and
+       the longest waits (4 cycles at LANES = 2 and 4, 64 at 1).
+     - +test=directed at LANES = 1 (``make lanes-check``); the wait lengths
+       themselves are not checked at the ports
+   * - 26
+     - A core reset during window 0 is followed by a new window 0, and a
+       reset after end mark 255 is followed by end mark 0, so the NPU
+       cannot see the cut from the stream.
+     - Medium
+     - Section 2.7 says that the stream does not show a core reset and that
+       the NPU's input must be reset with the block.
+     - +test=core_reset (numbers restart at 0, no end mark for cut windows)
+   * - 27
+     - Two lanes on one bank are said to take two cycles, but at LANES = 2
+       events in slots 0 and 8 use two different macros of the bank and go
+       in one cycle.
+     - Low
+     - Section 6 of the Interface Specification gives the per-macro rule.
+     - +test=workload (rate 1,996 events a kcycle), +test=hotstripe
+   * - 28
+     - LANES = 3 is refused at elaboration, while the requirements accept
+       one to four lanes.
+     - Low
+     - Section 11 gives the reason (twelve banks cannot be formed from whole
+       bits of the cell position, and 16 macros do not split into 12), and
+       the README lists it as a deviation.
+     - Elaboration at LANES = 3 stops with an error
+   * - 29
+     - With one free slot left, a footprint that crosses into two new tiles,
+       or two lanes that each need a new tile, leave open which tile gets
+       the slot.
+     - Low
+     - Section 4.4 orders new tiles by lane, then by footprint cell.
+     - +test=drops (windows 8 and 9)
+   * - 30
+     - Window n - 4 is said to leave the block when the merger has its end
+       from every partition, when its end mark is sent, and when the packer
+       takes the end mark. With the NPU stalled these differ.
+     - Low
+     - Section 2.4 names the packer's taking of the end mark as the only
+       moment.
+     - +test=backpressure (tag hold under long stalls)
+   * - 31
+     - st_idle is defined as no slot in use and no event in flight, while
+       STATUS.IDLE also needs no end mark owed, so an empty window's pending
+       end mark would read idle.
+     - Low
+     - st_idle includes the drain's owed beats and end marks (its RTL
+       already did), and the port table says so.
+     - Every run (IDLE check after the last transfer)
+   * - 32
+     - The divider's reset is described as the AND of the two active-low
+       resets, which would stop csr_clk on either reset alone.
+     - Low
+     - The text gives the OR of core_rst_n and csr_rst_n, which the RTL
+       uses.
+     - +test=core_reset and +test=csr_reset (csr_clk_out runs through a
+       reset of one domain)

@@ -71,6 +71,14 @@ one core_clk high phase (357 ps) in every 1,428 ps, and its rising edge
 follows a core_clk rising edge. The AXI4-Lite master samples on its rising
 edge.
 
+csr_clk_out stops while core_rst_n and csr_rst_n are both asserted. Once both
+are asserted it gives at most one more pulse and then stays low. The divider
+leaves reset through its own two-stage synchronizer on core_clk. Counting as
+edge 1 the first rising core_clk edge at which core_rst_n or csr_rst_n is
+high, the first rising edge of csr_clk_out follows core_clk edge 4, and later
+ones follow edges 6, 8 and so on. A reset of one domain alone never stops
+csr_clk_out.
+
 Every transfer follows the AMBA AXI4-Stream and AXI4-Lite handshake rules. A
 transfer happens on a rising core_clk (or csr_clk) edge at which valid and
 ready are both high. In functional mode scan_en and test_mode are 0.
@@ -137,12 +145,15 @@ empty windows. W here is the length of the new window, which may differ from
 the old one when the start takes a new configuration. A word closes at most one window, and the word belongs to the
 new window. A time-high word's time is {time high, 6'b0}.
 
-Windows are numbered from 0 after a core reset. Every window that starts is
-closed once and is sent to the NPU as its tiles in raster order within each
-partition, even if it has none. Window number n carries the 2-bit tag n mod 4
-inside the block. A window may start only when window n - 4 has left the block
-completely, which is when the merger has taken the end of window n - 4 from
-every partition. Until then the word that starts window n waits in the
+Windows are numbered from 0 after a core reset. Between core resets every
+window that starts is closed once and is sent to the NPU as its tiles in
+raster order within each partition, even if it has none. Window number n
+carries the 2-bit tag n mod 4 inside the block. A window may start only when
+window n - 4 has left the block completely. That is the cycle in which the
+packer takes the end mark of window n - 4 (section 2.7) into the output stage
+of ``m_vox_``, which happens only after the merger has taken the end of
+window n - 4 from every partition and only while the output stage has room,
+so a stalled NPU delays it. Until then the word that starts window n waits in the
 window unit, the input pipeline fills (it takes up to three more beats), and
 s_evt_tready falls. With a short window and a stalled NPU this is the normal
 form of back-pressure.
@@ -221,20 +232,39 @@ field, as a signed 8-bit value. m_vox_tlast is 1 on beat 31 of each tile.
 Every bin reads zero after its tile is sent, since the drain clears each word
 as it reads it.
 
+Every window that closes ends with one end mark on ``m_vox_``, a single beat
+with m_vox_tlast = 1, m_vox_tuser[15] = 1, the window number in
+m_vox_tuser[23:16], and zero in m_vox_tuser[14:0] and m_vox_tdata. The end mark
+of window n follows every tile of window n and comes before any tile of window
+n + 1. A window with no tiles sends its end mark alone, so the NPU sees one end
+mark for every window, in window order, with no number left out. The end mark
+is sent once the merger has taken the end of the window from all eight
+partitions. While m_vox_tready stays high it leaves at most 16 cycles after
+the last beat of the window's last tile.
+
 The following table gives the fields of m_vox_tuser, which are constant over
 the beats of a tile.
 
 =========== ==================================================================
 Bits        Field
 =========== ==================================================================
-[5:0]       Tile column, 0 to 39
-[10:6]      Tile row, 0 to 22
-[15:11]     Zero
+[5:0]       Tile column, 0 to 39 (0 in an end mark)
+[10:6]      Tile row, 0 to 22 (0 in an end mark)
+[14:11]     Zero
+[15]        End of window: 1 in an end mark, 0 in a tile beat
 [23:16]     Window number mod 256
 =========== ==================================================================
 
-A window with no tiles sends nothing. The NPU learns that window n is complete
-when the first tile of a later window arrives.
+Window numbers restart at 0 after a core reset. A window that has not sent its
+end mark when core_rst_n falls never sends it, like the rest of its tiles
+(section 5), and this includes the window that was open. An end mark that was
+offered but not taken is lost in the same way, and so is the rest of a tile
+whose beats were cut, which then ends without m_vox_tlast. The stream alone
+does not show that a core reset happened. The window number need not fall (a
+reset during window 0 is followed by a new window 0), and a fall from 255 to
+0 looks like a wrap. The NPU's stream input must therefore be reset with
+core_rst_n, or be told of the reset by software, and it must drop a partly
+received tile and any window without its end mark at that point.
 
 A partition drains 128 bits a cycle and the merger packs two of its beats into
 one ``m_vox_`` beat, so a tile leaves in at most 64 cycles from its first beat to
@@ -247,10 +277,17 @@ low.
 
 The block accepts one ``s_evt_`` beat a cycle. A beat of two events that fall in
 one partition, or in two partitions, is taken in one cycle when the two
-footprints share no bank of any partition (section 4.3). Two events that share
-a bank cost one more cycle. A window close costs at most one cycle. A beat is
-also held while the window rule of section 2.4 holds the input, and while a
-partition allocates a new slot (one cycle for each new tile).
+events need no macro in common in any partition (section 4.4). Footprints
+that share no bank (section 4.3) never need a common macro. Two events that
+share a macro cost one more cycle. At LANES = 1 two events of one tile always
+share a macro, so a partition then takes one event a cycle from a single
+tile. A window close costs at most one cycle. A beat is also held while the
+window rule of section 2.4 holds the input, while a partition allocates a new
+slot (one cycle for each new tile), and while the drain reads a macro that
+one of its events needs, for at most the times given in section 4.5.
+
+On ``m_vox_`` a window of k tiles takes 32k + 1 beats, the last being its end
+mark. A window with no tiles takes one beat.
 
 3 Registers
 ===========
@@ -267,7 +304,7 @@ Offset Name            Type  Reset      Contents
 0x000  ID              RO    0x56474201 Block identifier and version
 0x004  CTRL            RW    0x00000001 [0] SPILL, [8] COMMIT (write 1)
 0x008  STATUS          RO    0          [0] COMMIT_PENDING, [1] TIME_VALID,
-                                        [2] CORE_READY
+                                        [2] CORE_READY, [3] IDLE
 0x010  CROP_X          RW    0          [10:0] crop origin x
 0x014  CROP_Y          RW    0          [10:0] crop origin y
 0x018  SCALE           RW    128        [8:0] scale, 1/256 cell a pixel
@@ -280,7 +317,8 @@ Offset Name            Type  Reset      Contents
 0x050  OFF_GRID        RO    0          Events off the grid
 0x054  DROPPED         RO    0          Events dropped for want of a slot
 0x058  WINDOWS         RO    0          Windows closed
-0x05C  TILES           RO    0          Tiles sent to the NPU
+0x05C  TILES           RO    0          Tiles sent to the NPU, end marks
+                                        not counted
 ====== =============== ===== ========== =======================================
 
 Counters are 32 bits, wrap at 2^32, count in core_clk and are cleared by a core
@@ -308,7 +346,8 @@ finished its init sweep, which is when s_evt_tready can first rise.
 
 CTRL.SPILL (default 1) lets a window take slots from both halves of a
 partition's memory. With SPILL 0 a window uses only the eight slots of its own
-half (section 4.4), so the drain never delays events. SPILL reaches the partitions within four core_clk cycles and applies to
+half (section 4.4), so at LANES = 1 and 2 the drain of the window before it
+never delays its events (section 4.5). SPILL reaches the partitions within four core_clk cycles and applies to
 every allocation after that. ACTIVE_WINDOW is read from the core and keeps
 its value through a csr reset.
 
@@ -321,6 +360,32 @@ whether or not a commit is pending.
 A write with s_csr_wstrb other than 4'b1111 changes nothing and is answered
 with SLVERR. Every other write and every read is answered with OKAY.
 
+3.4 Idle Status
+---------------
+
+STATUS.IDLE is 1 when the block holds no work. That is the case when all of
+the following hold:
+
+* no ``s_evt_`` beat, event or close marker is in the input pipeline or on the
+  spine,
+* every partition is idle, with no slot in use, no event in flight and no end
+  mark owed,
+* the merger holds no tile beat and no end mark, and the ``m_vox_`` output
+  stage is empty.
+
+Tiles of the open window hold their slots, so IDLE stays 0 from the first
+event that gets a slot until that window has closed and its end mark has been
+taken by the NPU. An open window that holds no slot does not keep IDLE at 0.
+Software that has sent its last event and then a time-high word that closes
+the window can therefore poll IDLE to learn that every tile and end mark has
+left.
+
+IDLE is 0 from the first rising core_clk edge after an ``s_evt_`` transfer.
+Once the block holds no work, IDLE is 1 at most 24 core_clk cycles after the
+last transfer on ``s_evt_`` or ``m_vox_``. Like CORE_READY, IDLE is 0 while the
+core is in reset and during the init sweep. It is read from a core_clk
+register, as TIME_VALID and CORE_READY are.
+
 4 Partition Ports
 =================
 
@@ -328,8 +393,10 @@ with SLVERR. Every other write and every read is answered with OKAY.
 -------------
 
 ``vgb_part`` has the parameter LANES (default 2), which sets the number of
-banks to 4 x LANES. Its event port always carries two lanes. The following
-table lists its ports. Lane 0 is older than lane 1.
+banks to 4 x LANES. The accepted values are 1, 2 and 4, and any other value
+stops elaboration with an error. The ports are the same at every value, and
+the event port always carries two lanes. The following table lists the
+ports. Lane 0 is older than lane 1.
 
 ================== ===== ========== ==========================================
 Port               Dir   Width      Contents
@@ -356,7 +423,8 @@ dr_tag             out   2          Window tag
 dr_last            out   1          Last beat of the tile
 dr_end             out   1          End of window mark, no data
 st_drop            out   2          Events dropped in this cycle, 0 to 2
-st_idle            out   1          No slot in use and no event in flight
+st_idle            out   1          No slot in use, no event in flight and
+                                            no drain beat or end mark owed
 cfg_spill          in    1          CTRL.SPILL
 scan_en            in    1          Scan shift enable
 test_mode          in    1          Test mode
@@ -406,15 +474,90 @@ LANES Banks Bank index          Macros/bank  Words/bank
 4     16    {y[1:0], x[1:0]}    1            128
 ===== ===== =================== ============ ==========
 
-4.4 Slots and Memory at LANES = 2
----------------------------------
+4.4 Slots and Memory
+--------------------
 
-Slot s (0 to 15) lies in macro half s[3]. Bank b is made of macros 2b (half
-0) and 2b + 1 (half 1). Each macro word holds two cells of one row, with
-x[2] selecting the cell (0 in bits [31:0]). The word address in the macro is
-{s[2:0], y[3:1], x[3]}. A window with tag g takes a free slot of half g[0]
-first, the lowest free slot number of that half, and with SPILL 1 the lowest
-free slot of the other half when its own is full.
+Slot s (0 to 15) lies in half s[3]. A window with tag g takes a free slot of
+half g[0] first, the lowest free slot number of that half, and with SPILL 1
+the lowest free slot of the other half when its own is full. This rule is the
+same at every value of LANES.
+
+A partition allocates one slot a cycle, and a transfer waits until each new
+tile of its footprints has a slot or no slot can be taken. New tiles are
+served in the order of their first footprint cell: lane 0 before lane 1, and
+within a lane the cells (cx, cy), (cx + 1, cy), (cx, cy + 1) and
+(cx + 1, cy + 1). Every cell of both lanes that lies in a tile uses the slot
+of that tile once it is allocated. When no slot can be taken, the cells of
+every tile still without one are dropped. With one free slot left, the tile
+of the earliest cell in this order therefore gets it and is the one sent on
+``m_vox_``. For example, with one slot left, a footprint whose left column
+is the last column of a new tile gets it for that tile and not for the new
+tile to its right, and a beat whose two lanes each need a new tile gets it
+for lane 0.
+
+Each macro word holds two cells of one row of one bank. The following table
+gives the macro, word address and cell of cell (x, y) of the tile in slot s,
+with b the bank index of section 4.3. The cell whose cell-in-word bit is 0 is
+in bits [31:0].
+
+===================== ========================= ========================= =========================
+Item                  LANES = 1                 LANES = 2                 LANES = 4
+===================== ========================= ========================= =========================
+Macro                 4b + s[3:2]               2b + s[3]                 b
+Word address          {s[1:0], y[3:1], x[3:2]}  {s[2:0], y[3:1], x[3]}    {s[3:0], y[3:2], x[3]}
+Cell in the word      x[1]                      x[2]                      x[2]
+===================== ========================= ========================= =========================
+
+At LANES = 1 and 2 the two halves lie in different macros, and at LANES = 1
+each quarter s[3:2] of the slots has macros of its own. At LANES = 4 every
+macro holds words of both halves, so SPILL then changes only which slots a
+window may take.
+
+4.5 Arbitration
+---------------
+
+Arbitration is done for each of the 16 macros in every cycle. The drain has
+priority, so a macro that a drain read takes in a cycle is refused to both
+lanes in that cycle. Each event lane is granted every macro of its footprint
+in one cycle or none of them, and a lane that is refused one macro waits
+whole. Lane 1 goes in the same cycle as lane 0 only when the two need no
+macro in common, and otherwise in a later cycle, never before lane 0. A
+transfer leaves arbitration once both of its lanes have gone.
+
+The drain reads tile row y of the tile in slot s, and each read takes the
+macros of the following table (macro numbers as in section 4.4).
+
+========= ================================= ============== ==================
+LANES     Macros of one read                Reads a row    Reads a tile
+========= ================================= ============== ==================
+1         4(2y[0] + i) + s[3:2], i = 0, 1   4              64
+2         2(4y[0] + i) + s[3], i = 0 to 3   2              32
+4         4y[1:0] + i, i = 0 to 3           2              32
+========= ================================= ============== ==================
+
+The drain only reads tiles of closed windows, so it can delay only the events
+of a later window. A read stops an event whose footprint has a cell in one of
+its macros. At LANES = 4 that is every event with a footprint row whose
+number mod 4 is y[1:0], whatever the slots and SPILL. At LANES = 2 it is an
+event with a cell of half s[3] in a row of parity y[0], and at LANES = 1 one
+with such a cell in quarter s[3:2]. A footprint inside one tile has cells of
+both parities, so its event is stopped by every read of its half (or
+quarter). At LANES = 1 and 2 a later window reaches the half being drained in
+two ways only. With SPILL 1 either window may have spilled into the half of
+the other. With SPILL 0 window n + 2 has the half of window n, and it takes
+slots while window n drains when window n + 1 holds no slot in the partition
+(for example when it has no event in that stripe).
+
+The drain issues at most one read a cycle. At LANES = 2 and 4 its beat FIFO
+has four credits, and a credit comes back no sooner than eight cycles after
+its read, so at most four reads fall in any eight cycles. A lane then waits
+at most 4 cycles and a transfer at most 5. At LANES = 1 the reads of a tile
+follow in consecutive cycles while dr_ready stays high, and there is at least
+one cycle without a read between two tiles. A lane then waits at most 64
+cycles, the reads of one tile. Lane 1, which must follow lane 0 when they
+share a macro, can also wait for the next tile, so a transfer waits at most
+129 cycles. Once the drain's FIFO is full and dr_ready is low, the drain
+reads nothing until a beat leaves.
 
 5 Resets
 ========
@@ -452,10 +595,12 @@ address or resource.
 ================================== ===========================================
 Case                               Outcome
 ================================== ===========================================
-Two lanes on one bank              Lane 0 goes first; lane 1 one cycle later
+Two lanes on one macro             Lane 0 goes first, lane 1 in a later cycle
+Two lanes on one bank, two macros  Both go in one cycle
 Two lanes on one cell              Both added, lane 0 first
 Reissue on one word 1 to 3 cycles  Each sees the newest value (forwarding)
-Drain against an event, one macro  The drain wins; the event waits a cycle
+Drain against an event lane        The drain wins, and the lane waits whole
+                                   (section 4.5)
 A clear against a write-back       Cannot meet: a clear is a write-back of 0
 Close marker with events in flight Slots close after those events are written
 Event of a third window            Cells with no slot dropped and counted

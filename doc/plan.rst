@@ -79,10 +79,12 @@ spine_fwd   One registered valid and ready stage with a skid buffer for each
             partition column, carrying both lanes and the close marker
 merge       One stage for each partition column that passes whole tiles from
             upstream or from its two partitions, then the 2 x 128 to 256-bit
-            packer with TUSER and TLAST at the east end
-csr         AXI4-Lite slave, staged and committed configuration, counters
-clk_rst     Clock-gate divider for csr_clk, reset synchronizers, ready and
-            valid gating at the ports
+            packer with TUSER and TLAST and each window's end mark at the
+            east end, and the idle flag of each column toward the west
+csr         AXI4-Lite slave, staged and committed configuration, counters,
+            STATUS
+clk_rst     Clock-gate divider for csr_clk with its own reset synchronizer,
+            reset synchronizers, ready and valid gating at the ports
 =========== ==================================================================
 
 The window unit sits ahead of crop_scale. A window start is therefore decided
@@ -94,6 +96,17 @@ so it can close a window (the Interface Specification, sections 2.3 and 2.4).
 The close marker of a window travels in-band on the spine behind the last
 event of that window. A partition therefore never sees an event of window
 n + 1 ahead of the close of window n.
+
+STATUS.IDLE is gathered along the merger's status path toward the west end.
+Each merge stage registers the AND of the flag from the east, its two
+partitions' st_idle, and its own empty flags (its skids, its output register,
+end marks already taken, and the spine stage of its column). The spine flag
+is held one cycle longer, because a partition's st_idle falls one cycle after
+it takes an event. At the west end the flag is joined with the empty flags of
+the input pipeline, and IDLE is set only after eight idle cycles in a row.
+The stages report with different delays (up to four registers), so an item
+that moves from one stage to the next can be unseen for a few cycles, and
+the eight-cycle filter covers that gap.
 
 2.2 Rates
 ---------
@@ -178,10 +191,13 @@ is the only stall of the event lanes after P2. A drain read can follow events
 of its tile that are still between P4 and P7, and forwarding gives it their
 values.
 
-A tile is drained in raster order at 128 bits a beat. The four cells of a
-beat lie in the four banks of one row parity, and each word also holds the
-cell of the neighbouring beat. The drain therefore reads and clears four
-words every second beat, and a tile takes 64 beats.
+A tile is drained in raster order at 128 bits a beat, and a tile takes 64
+beats at every value of LANES. At LANES = 2 and 4 the four cells of a beat
+lie in four banks of one row, and each word also holds the cell of the
+neighbouring beat, so the drain reads and clears four words every second
+beat. At LANES = 1 the four cells of a beat lie in two words of the two banks
+of one row parity, so the drain reads and clears two words every beat. The
+drain's reads for each setting are given in section 5.2.
 
 4 Slots and Windows
 ===================
@@ -203,9 +219,17 @@ draining  The drain picks it, older window first, tiles in raster order
 
 Allocation takes the lowest free slot of the half that the tag's parity
 selects, and then, with CTRL.SPILL set, the lowest free slot of the other
-half (the Interface Specification, section 4.4). A filling window and a
-draining window therefore normally use different macros, and the drain costs
-the events nothing.
+half (the Interface Specification, section 4.4). One slot is allocated a
+cycle, and the new tiles of a transfer are served in the cell order given
+there.
+
+At LANES = 1 and 2 the two halves lie in different macros, so unless a window
+spills, window n + 1 fills macros that the drain of window n never reads. The
+drain and the events meet on a macro in three cases: at LANES = 4 on every
+macro, with SPILL 1 where a window has spilled into the other half, and with
+SPILL 0 where window n + 2 takes slots in the half of window n because
+window n + 1 holds none. The drain wins, and the Interface Specification,
+section 4.5, gives the longest waits.
 
 4.2 Window Rules
 ----------------
@@ -221,8 +245,10 @@ n mod 4 inside the block. The rules below keep every live tag unique.
 * Each partition sends one end mark for every close marker, in order, even
   for a window that held no slot.
 * The merger sends every tile of window n from every partition before any
-  tile of window n + 1. It counts end marks to know when window n is
-  complete, and it puts the window number mod 256 in TUSER.
+  tile of window n + 1. Once it has taken the end mark of window n from
+  every partition it sends one end mark beat on ``m_vox_`` (TUSER bit 15
+  set), and it puts the window number mod 256 in TUSER. The packer's taking
+  of that end mark is what retires the window for the tag hold.
 
 5 Memory Organization
 =====================
@@ -232,8 +258,10 @@ n mod 4 inside the block. The rules below keep every live tag unique.
 
 Neighbouring cells are spread over banks that are accessed in parallel, as in
 "High-definition event frame generation using SoC FPGA devices", section
-IV-B2. The following table gives the bank of cell (x, y) of a tile for every
-accepted value of LANES. A 2 x 2 footprint always meets four different banks.
+IV-B2. The partition has 4 x LANES banks, and the 16 macros are shared out
+evenly among them. The following table gives the bank of cell (x, y) of a
+tile for every accepted value of LANES. A 2 x 2 footprint always meets four
+different banks.
 
 ===== ===== ================== ============ ============
 LANES Banks Bank index         Macros/bank  Words/bank
@@ -243,29 +271,61 @@ LANES Banks Bank index         Macros/bank  Words/bank
 4     16    {y[1:0], x[1:0]}   1            128
 ===== ===== ================== ============ ============
 
-Two events of one beat can be taken in one cycle only if their footprints
-share no bank. At LANES = 1 every footprint uses all four banks, so a hot
-stripe takes one event a cycle.
+Arbitration is done for each macro port. Each lane is granted all of its
+macros in one cycle or waits, and lane 1 goes with lane 0 or after it. Two
+events of one beat therefore go in one cycle when they need no macro in
+common, and footprints that share no bank never do. Inside a bank the macro
+is chosen by slot bits only, so two events of one tile share a macro exactly
+where they share a bank. At LANES = 1 every footprint uses all four banks,
+and a hot stripe whose events fall in one tile takes one event a cycle.
 
-5.2 Word Layout at LANES = 2
-----------------------------
+LANES = 3 is refused at elaboration, for the reason given in section 11.
+
+5.2 Word Layout
+---------------
 
 A cell is 32 bits (four bins of 8 bits), and a 64-bit word holds two cells of
-one row of one bank. The following table gives the layout.
+one row of one bank. Byte b of a cell holds bin b, and every write is a
+whole word, so the write mask is tied high. Every layout fills the 16 macros
+exactly (16 slots x 256 cells x 32 bits = 16 macros x 128 x 64 bits). The
+following table gives the layout for slot s and cell (x, y) of its tile, with
+b the bank index of section 5.1.
 
-=================== ===========================================================
-Item                Value
-=================== ===========================================================
-Macro of slot s     2b + s[3] for bank b, so half 0 is macros 0, 2, 4 ... 14
-Word address        {s[2:0], y[3:1], x[3]}, 7 bits
-Cell in the word    x[2], with x[2] = 0 in bits [31:0]
-Bin in the cell     Byte b holds bin b
-Write mask          All ones, every write is a whole word
-Capacity check      16 slots x 256 cells x 32 bits = 16 macros x 128 x 64 bits
-=================== ===========================================================
+===================== ========================= ========================= =========================
+Item                  LANES = 1                 LANES = 2                 LANES = 4
+===================== ========================= ========================= =========================
+Macro                 4b + s[3:2]               2b + s[3]                 b
+Word address          {s[1:0], y[3:1], x[3:2]}  {s[2:0], y[3:1], x[3]}    {s[3:0], y[3:2], x[3]}
+Cell in the word      x[1]                      x[2]                      x[2]
+Slot halves           Different macros          Different macros          Same macros
+===================== ========================= ========================= =========================
 
-The layouts for LANES = 1 and 4 are fixed only if the first synthesis selects
-one of them (section 11).
+The cell whose cell-in-word bit is 0 is in bits [31:0]. At LANES = 2 half 0
+is macros 0, 2, 4 ... 14, and at LANES = 1 it is the macros whose index is 0
+or 1 mod 4.
+
+The drain reads row y of a tile in raster order. The following table gives
+the macros and words of one drain read, for a tile in slot s.
+
+===================== ========================= ========================= =========================
+Item                  LANES = 1                 LANES = 2                 LANES = 4
+===================== ========================= ========================= =========================
+Cells of one read     x = 4q to 4q + 3          x = 8q to 8q + 7          x = 8q to 8q + 7
+Reads a row (q)       4, q = x[3:2]             2, q = x[3]               2, q = x[3]
+Banks                 2y[0] + i, i = 0, 1       4y[0] + i, i = 0 to 3     4y[1:0] + i, i = 0 to 3
+Macros                4 x bank + s[3:2]         2 x bank + s[3]           bank
+Word address          {s[1:0], y[3:1], q}       {s[2:0], y[3:1], q}       {s[3:0], y[3:2], q}
+Reads a tile          64, one a beat            32, one every second beat 32, one every second beat
+===================== ========================= ========================= =========================
+
+At LANES = 1 two reads fill one entry of the drain's beat FIFO, the first
+with the cells of the entry's first beat and the second one cycle later with
+those of its second beat. The FIFO, its four credits and the output register
+are the same at every setting, and a credit is taken only at the first read
+of an entry. A credit returns eight cycles after its read at the earliest.
+At LANES = 1 the reads of a tile therefore run in every cycle while the drain
+port takes a beat a cycle, and the four reads of a row hold the same two
+macros for four cycles. At LANES = 2 and 4 they run at most four in a row.
 
 5.3 Wrapper and Macro Model
 ---------------------------
@@ -312,9 +372,14 @@ Specification, section 5. The implementation follows three rules.
   unsynchronized reset of their domain, so no handshake completes at the
   first edge after the reset asserts.
 * The divider is reset only while both resets are asserted, so a reset of
-  either domain alone leaves csr_clk running at 1,428 ps.
-* Only the synchronizer and divider flops have an asynchronous reset. Every
-  other register resets synchronously, so it maps to a scan flop.
+  either domain alone leaves csr_clk running at 1,428 ps. Its reset is
+  asserted only while core_rst_n and csr_rst_n are both low (their OR as an
+  active-low reset), taken through a two-stage synchronizer on
+  core_clk, and the divider flop itself resets synchronously. Its release is
+  therefore timed, and csr_clk starts on the fourth core_clk edge after the
+  first reset is released (Interface Specification, section 2.1).
+* Only the synchronizer flops have an asynchronous reset. Every other
+  register resets synchronously.
 
 The partition receives core_rst_n already synchronized and registered by the
 top. After core reset each partition writes zero into every macro word
@@ -392,9 +457,14 @@ Channel area, four channels of 16 x 67.2    4,300 um2
 =========================================== ==================================
 
 At LANES = 2 each pair is one bank (its two halves), and each channel holds
-the read-modify-write logic of the two banks above each other. The channels
-open toward the centre, where the lanes, the slot table, the crossbar and the
-drain sit between the macro rows and the pins. The macros block M1 to M4, so
+the read-modify-write logic of the two banks above each other. Channel j
+holds banks 2j (north) and 2j + 1 (south). The drain builds word j of a row
+from banks j and j + 4 (section 5.2), which lie in two channels about 70 um
+apart, so the drain's row return is the partition's worst setup path. The
+arrangement with banks j and j + 4 in channel j gained 13 ps on it but left
+router faults at register-file pins (R12). The channels open toward the
+centre, where the lanes, the slot table, the
+crossbar and the drain sit between the macro rows and the pins. The macros block M1 to M4, so
 routes into a channel run vertically on M3 and M5, and on M5 over the macros.
 
 7.4 Partition Pins
@@ -604,6 +674,27 @@ rails on the rows and straps up to M5. Its M5 straps run over the macros,
 across the macros' M4 supply stripes (pitch 0.768 um), and reach them with
 V4 vias. Strap pitch and width are set by the first static IR analysis.
 
+The top's full straps are 1.6 um wide at a pitch of 10.8 um for each net.
+They leave out the rows that lie outside the partitions' halos along the
+south and north die edges, and the outer rows of the spine, whose M5 pieces
+then met no M8 strap. Those rows are fed by narrow M8 straps (0.48 um) of
+their own: a VSS and a VDD strap over each of the south and north strips, a
+VSS strap along the spine's south edge and a VDD strap along its north edge.
+Every M5 piece under an M8 strap of its net gets a via stack, so the corner's
+large drivers (the clock root and the port buffers) stand beside a stack.
+The following table gives the rule that the grid is checked against.
+
+=============================================== ==========
+Rule                                            Limit
+=============================================== ==========
+Distance from any free row point to a stack,    7.0 um
+along its rail and the M5 piece that feeds it
+=============================================== ==========
+
+The distance is counted for both supply nets over every row that can hold a
+cell: the four margins, the channels and the spine. The worst case lies in
+the channels, halfway between two M8 straps of a net (R12).
+
 9.2 Static IR Drop
 ------------------
 
@@ -671,36 +762,68 @@ counts the three faults below on each level, and each count must read zero.
 =========================
 
 LANES sets the event lanes of a partition, and each lane brings four banks.
-The macros and the 4,096 cells of a partition do not change with it. The
+The partition's event port carries two lanes at every setting, and the
+macros and the 4,096 cells of a partition do not change with it. The
 first synthesis decides the value. LANES is chosen between 2 and 4, and 1 is
 used only if a level exceeds what sign-off fits on this machine (about
-110,000 synthesized cells). The following table gives the options.
+110,000 synthesized cells).
 
-====== ====== ============================ ================================
-LANES  Banks  Hot-stripe rate              Partition cells (R01)
-====== ====== ============================ ================================
-1      4      one event a cycle            not built
-2      8      two events a cycle           33,147
-4      16     two events a cycle           33,118 (trial, not functional)
-====== ====== ============================ ================================
+The following parts of the partition follow LANES. The bank layout and the
+drain's reads are those of section 5.
 
-LANES is 2. The trial at 4 differs by 23 cells because the slot table,
-crossbar and bank pipelines of the RTL are written for eight banks at every
-setting, so the nearest-to-38,000 rule cannot tell 2 from 4, and only 2 has
-a memory layout in the Interface Specification (section 4.4). LANES 1 and 4
-elaborate but do not work, which is a known limit of the RTL.
+* Footprint expansion decodes the bank of each cell into 4 x LANES banks.
+* Slot lookup forms, for each lane and bank, the enable, the macro within the
+  bank, the word address, the cell and two weights.
+* Arbitration carries these fields for every bank of both lanes and decodes
+  them onto the 16 macro ports.
+* The drain's read sequence and row return follow the word layout.
+
+The read-modify-write pipelines, with their forwarding, stay one for each
+macro at every setting. Each macro has its own read and write port, and the
+drain and a lane can use two macros of one bank in the same cycle, so one
+pipeline for each bank would stall the events behind the drain at LANES = 1.
+
+The following table gives the options. The hot-stripe rate is that of
+events into one tile of one stripe, two a beat with footprints that share no
+bank where the banks allow it (testbench run hotstripe). The workload rate
+is that of run workload, whose events cover eight tiles of one stripe while
+tiles drain. Cell counts include the 16 macros and come from the trial
+synthesis of R11, whose area includes the macros' 4,403 um2.
+
+====== ====== ================ ================ ======== ======= ============
+LANES  Banks  Hot stripe       Workload         Cells    Flops   Area (um2)
+              (events/cycle)   (events/kcycle)
+====== ====== ================ ================ ======== ======= ============
+1      4      1.00             1,309            33,203   7,846   9,070.9
+2      8      2.00             1,996            34,175   8,148   9,249.4
+4      16     2.00             1,949            37,278   8,786   9,658.3
+====== ====== ================ ================ ======== ======= ============
+
+LANES is 2. One lane halves the hot-stripe rate but saves only 3% of the
+cells, because the macros and their pipelines, which hold most of the cells,
+do not change. Four lanes cost 9% more cells and fall short of the workload
+rate of section 13.1, because every macro then holds both slot halves and the
+drain takes macros from the filling window.
+
+The requirements accept LANES from 1 to 4, but ``vgb_part`` accepts only 1,
+2 and 4 and stops elaboration with an error at 3. Twelve banks cannot be
+indexed by whole bits of the cell position, so a 2 x 2 footprint would not
+always meet four different banks, and the 16 macros do not divide evenly
+among 12 banks.
 
 12 Design for Test
 ==================
 
-Every register except the synchronizer and divider flops is a scan flop. The
+Every register except the synchronizer flops is a scan flop. The divider
+flop resets synchronously and is on a chain too, because test_mode opens its
+clock gate and its value then plays no part in the clocks. The
 chains are stitched by location after the first global placement. The
 following table gives the chains.
 
 ============= ======== ========================= ===========================
 Level         Chains   Ports                     Length
 ============= ======== ========================= ===========================
-vgb_top       4        scan_in[3:0]              1,734 to 1,735 (R05)
+vgb_top       4        scan_in[3:0]              1,739 to 1,740 (R13)
 Partition k   4        scan_in[4k+7:4k+4]        2,037 (R04)
 Block         36       scan_in, scan_out
 ============= ======== ========================= ===========================
@@ -731,8 +854,11 @@ workload     Sustained bank-disjoint event pairs into one stripe across at
              activity for power
 random       Random words of every type, configuration and NPU ready
 backpressure Long m_vox_tready stalls with 100 us windows, tag wrap, hold of
-             s_evt_tready, window order in TUSER
-drops        More than 16 tiles in a window, a third window, DROPPED
+             s_evt_tready, window order in TUSER, 270 empty windows under
+             three long stalls with window numbers past 255
+drops        More than 16 tiles in a window, a third window, DROPPED, the last
+             free slots against several new tiles of one footprint or of
+             both lanes, IDLE low while the NPU is stalled
 edges        Grid row 359 and sensor row 719, grid column 639 and sensor
              column 1279, stripe edges, off-grid events that close a window
 saturation   Sixteen and more full-weight events of each polarity on one cell
@@ -740,19 +866,30 @@ time         Events before the first time-high word, jumps over several
              windows, wrap of the 34-bit time
 config       Commit with window starts between staged writes, commit while one
              is pending, SPILL changes
-core_reset   Core reset alone in mid-traffic, AXI4-Lite polling through it,
-             transfers offered at the first edge after assertion and in the
-             first cycle after release
+core_reset   Core reset alone in mid-traffic and in mid-drain, AXI4-Lite
+             polling through it, transfers offered at the first edge after
+             assertion and in the first cycle after release, end marks and
+             window numbers across the reset
 csr_reset    csr reset alone in mid-traffic and mid-transfer, with a commit
              pending
 directed     One hot word at reissue distances 1, 2 and 3, two lanes on one
              bank and on one cell, a drain against a spilled window on one
-             macro, weight splits at fractions 0, 4, 8 and 15
+             macro, the drain of window n against window n + 2 under SPILL 0,
+             weight splits at fractions 0, 4, 8 and 15, IDLE low while the
+             open window holds slots
+hotstripe    Bank-disjoint pairs into one tile of one stripe. Prints
+             ``FIGURE hotstripe_rate``, recorded for each LANES and not
+             judged (``make lanes-check``)
 ============ =================================================================
+
+Every run checks each end mark (the next window in order, after every tile
+of its window) and that STATUS.IDLE reads 1 within 24 cycles of the last
+transfer.
 
 The project's own scripts add a scan shift simulation through every chain
 and a four-state simulation after reset in which no control output and
-neither csr_clk nor csr_clk_out is unknown.
+neither csr_clk nor csr_clk_out is unknown. The reset simulation runs in both
+release orders and with each reset released alone.
 
 13.2 Protocol Models
 --------------------

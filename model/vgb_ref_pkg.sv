@@ -267,6 +267,7 @@ package vgb_ref_pkg;
     bit [PARTS-1:0] held_parts;
     int     errors;
     int     last_tile_window;
+    int     last_end_window;
     longint bound_drop_limit;
     string  last_error;
 
@@ -290,6 +291,7 @@ package vgb_ref_pkg;
       window_number = 0;
       first_start = 1;
       last_tile_window = -1;
+      last_end_window = -1;
       bound_drop_limit = 0;
       held_window = -1;
       held_parts = '0;
@@ -387,8 +389,7 @@ package vgb_ref_pkg;
       longint past_end;
       longint old_end;
       current.expected = current.tiles.num();
-      if (current.expected > 0)
-        closed.push_back(current);
+      closed.push_back(current);
       counter[CNT_WINDOWS]++;
       window_number++;
       old_end = window_end;
@@ -592,13 +593,17 @@ package vgb_ref_pkg;
       return count;
     endfunction
 
+    // every closed window still owes its end mark
+    function int outstanding_ends();
+      return closed.size();
+    endfunction
+
     // Compares one received tile. Returns an empty string when it matches.
     function string check_tile(logic [23:0] user, logic [255:0] data [TILE_BEATS]);
       int        tx;
       int        ty;
       int        key;
       int        part;
-      int        index;
       int        sent;
       int        model_value;
       vgb_window window;
@@ -611,23 +616,13 @@ package vgb_ref_pkg;
       key = tile_key(tx, ty);
       part = tx / STRIPE_TILES;
 
-      // windows ahead of the one named must be complete
-      index = -1;
-      foreach (closed[i])
-        if (closed[i].number % 256 == int'(user[23:16])) begin
-          index = i;
-          break;
-        end
-      if (index < 0)
-        return $sformatf("tile (%0d,%0d) of window %0d (mod 256) not expected", tx, ty, user[23:16]);
-      for (int i = 0; i < index; i++)
-        if (!closed[0].bound && closed[0].received != closed[0].expected)
-          return $sformatf("tile (%0d,%0d) of window %0d arrived before %0d of window %0d's %0d tiles",
-                           tx, ty, closed[index].number, closed[0].expected - closed[0].received,
-                           closed[0].number, closed[0].expected);
-        else
-          void'(closed.pop_front());
+      // only the oldest window without its end mark may send tiles
+      if (closed.size() == 0)
+        return $sformatf("tile (%0d,%0d) of window %0d (mod 256) while no window is closed", tx, ty, user[23:16]);
       window = closed[0];
+      if (window.number % 256 != int'(user[23:16]))
+        return $sformatf("tile (%0d,%0d) of window %0d (mod 256) before the end mark of window %0d",
+                         tx, ty, user[23:16], window.number);
 
       if (!window.tiles.exists(key))
         return $sformatf("tile (%0d,%0d) sent for window %0d, which never touched it", tx, ty, window.number);
@@ -657,25 +652,25 @@ package vgb_ref_pkg;
                                tx, ty, window.number, k, c, sent, model_value);
           end
       end
-      if (window.received == window.expected)
-        void'(closed.pop_front());
       return "";
     endfunction
 
-    function bit bound_pending();
-      foreach (closed[i])
-        if (closed[i].bound)
-          return 1;
-      return 0;
-    endfunction
-
-    // forget bound windows once the output has gone quiet
-    function void retire_bound();
-      vgb_window keep [$];
-      foreach (closed[i])
-        if (!closed[i].bound)
-          keep.push_back(closed[i]);
-      closed = keep;
+    // Compares one end mark. A bound window may have sent fewer tiles.
+    function string check_end(logic [23:0] user);
+      vgb_window window;
+      if (user[14:0] != 0)
+        return $sformatf("end mark with tuser 0x%06h", user);
+      if (closed.size() == 0)
+        return $sformatf("end mark of window %0d (mod 256) while no window is closed", user[23:16]);
+      window = closed[0];
+      if (window.number % 256 != int'(user[23:16]))
+        return $sformatf("end mark of window %0d (mod 256) where window %0d ends next", user[23:16], window.number);
+      if (!window.bound && window.received != window.expected)
+        return $sformatf("end mark of window %0d after %0d of its %0d tiles", window.number, window.received,
+                         window.expected);
+      void'(closed.pop_front());
+      last_end_window = window.number;
+      return "";
     endfunction
 
   endclass

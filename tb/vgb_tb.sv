@@ -2,7 +2,13 @@
 // vgb_tb.sv : self-checking testbench of vgb_top
 // ============================================================================
 
+`ifndef VGB_LANES
+`define VGB_LANES 2
+`endif
+
 module vgb_tb;
+  localparam int LANES = `VGB_LANES;
+
   import vgb_ref_pkg::*;
 
   // ==========================================================================
@@ -170,6 +176,12 @@ module vgb_tb;
   int           drain_cycles_max;
   bit           store_tiles;
   logic [255:0] stored_tiles [longint];
+  int           ends_received;
+  int           end_numbers [$];
+  longint       last_tile_cycle;
+  bit           stalled_since_tile;
+  longint       last_vox_cycle;
+  longint       last_evt_cycle;
 
   bit           measure;
   longint       measure_events;
@@ -180,9 +192,29 @@ module vgb_tb;
   longint       csr_release_cycle;
   bit           started;
 
+  function automatic void receive_end();
+    string message;
+    last_vox_cycle = cycle;
+    if (beat_index != 0)
+      fail($sformatf("end mark 0x%06h on beat %0d of tile 0x%06h", m_vox_tuser, beat_index, tile_user));
+    beat_index = 0;
+    if (m_vox_tlast !== 1'b1 || m_vox_tdata !== '0)
+      fail($sformatf("end mark 0x%06h with tlast %0b or data not zero", m_vox_tuser, m_vox_tlast));
+    if (model.last_tile_window >= 0 && model.closed.size() > 0 && model.closed[0].number == model.last_tile_window &&
+        !stalled_since_tile && cycle - last_tile_cycle > 16)
+      fail($sformatf("end mark of window %0d came %0d cycles after its last tile", model.last_tile_window,
+                     cycle - last_tile_cycle));
+    ends_received++;
+    end_numbers.push_back(int'(m_vox_tuser[23:16]));
+    message = model.check_end(m_vox_tuser);
+    if (message != "")
+      fail(message);
+  endfunction
+
   function automatic void receive_beat();
     string message;
     int    store_key;
+    last_vox_cycle = cycle;
     if (beat_index == 0) begin
       tile_user = m_vox_tuser;
       tile_first_cycle = cycle;
@@ -203,6 +235,8 @@ module vgb_tb;
     if (!tile_stalled && int'(cycle - tile_first_cycle + 1) > drain_cycles_max)
       drain_cycles_max = int'(cycle - tile_first_cycle + 1);
     tiles_received++;
+    last_tile_cycle = cycle;
+    stalled_since_tile = 0;
     model.counter[CNT_TILES]++;
     message = model.check_tile(tile_user, tile_data);
     if (message != "")
@@ -280,9 +314,13 @@ module vgb_tb;
     if (m_vox_tvalid) begin
       if ($isunknown({m_vox_tdata, m_vox_tuser, m_vox_tlast}))
         fail("m_vox_ beat holds unknown bits");
-      if (!m_vox_tready)
+      if (!m_vox_tready) begin
         tile_stalled = 1;
-      if (m_vox_tready)
+        stalled_since_tile = 1;
+      end
+      if (m_vox_tready && m_vox_tuser[15] === 1'b1)
+        receive_end();
+      else if (m_vox_tready)
         receive_beat();
     end
     prev_vox_stall = m_vox_tvalid && !m_vox_tready;
@@ -293,16 +331,24 @@ module vgb_tb;
     // event stream
     if (s_evt_tvalid && s_evt_tready) begin
       evt_accepted = 1;
+      last_evt_cycle = cycle;
       accept_beat(s_evt_tdata);
     end
   endfunction
 
-  // csr_clk_out keeps its period unless both resets are asserted
+  // csr_clk_out keeps its period unless both resets are asserted, and after
+  // both it starts on the fourth core_clk edge of the first release.
   realtime last_csr_edge;
+  longint  csr_start_cycle = -1;
   initial begin
     last_csr_edge = 0;
     forever begin
       @(posedge csr_clk_out);
+      if (csr_start_cycle >= 0) begin
+        if (cycle != csr_start_cycle)
+          fail($sformatf("csr_clk_out started at cycle %0d, expected %0d", cycle, csr_start_cycle));
+        csr_start_cycle = -1;
+      end
       if (started && core_rst_n === 1'b1 && csr_rst_n === 1'b1 && last_csr_edge > 0 &&
           cycle > core_release_cycle + 4 && cycle > csr_release_cycle + 4) begin
         if ($realtime - last_csr_edge > 2.0 * period_ns + 0.002 || $realtime - last_csr_edge < 2.0 * period_ns - 0.002)
@@ -312,7 +358,10 @@ module vgb_tb;
         if ($realtime - last_csr_edge > 2.0 * period_ns + 0.002)
           fail($sformatf("csr_clk_out period %0.3f ns with one reset asserted", $realtime - last_csr_edge));
       end
-      last_csr_edge = $realtime;
+      if (core_rst_n !== 1'b1 && csr_rst_n !== 1'b1)
+        last_csr_edge = 0;
+      else
+        last_csr_edge = $realtime;
     end
   end
 
@@ -362,20 +411,21 @@ module vgb_tb;
     int guard;
     quiet = 0;
     guard = 0;
-    needed = model.bound_pending() ? 600 : 24;
+    needed = 24;
     while (quiet < needed) begin
       cycles(1);
-      if (model.outstanding_tiles() == 0 && m_vox_tvalid !== 1'b1 && beat_index == 0)
+      if (model.outstanding_tiles() == 0 && model.outstanding_ends() == 0 && m_vox_tvalid !== 1'b1 &&
+          beat_index == 0)
         quiet++;
       else
         quiet = 0;
       guard++;
       if (guard > 100000) begin
-        fail($sformatf("drain wait timed out with %0d tiles outstanding", model.outstanding_tiles()));
+        fail($sformatf("drain wait timed out with %0d tiles and %0d end marks outstanding",
+                       model.outstanding_tiles(), model.outstanding_ends()));
         break;
       end
     end
-    model.retire_bound();
   endtask
 
   task automatic send_beat(logic [63:0] data);
@@ -736,6 +786,7 @@ module vgb_tb;
     #(0.1);
     csr_rst_n = 1'b1;
     csr_release_cycle = cycle;
+    csr_start_cycle = cycle + 4;
     cycles(6);
     #(0.05);
     core_rst_n = 1'b1;
@@ -797,10 +848,41 @@ module vgb_tb;
     wait_drained();
     if (model.outstanding_tiles() != 0)
       fail($sformatf("%0d tiles never sent", model.outstanding_tiles()));
+    if (model.outstanding_ends() != 0)
+      fail($sformatf("%0d end marks never sent", model.outstanding_ends()));
+  endtask
+
+  // Reads STATUS until IDLE is set. A read asked for more than 24 cycles
+  // after the last stream transfer must already see it.
+  task automatic check_idle(string what);
+    logic [31:0] data;
+    longint      asked;
+    longint      last;
+    for (int poll = 0; poll < 8; poll++) begin
+      asked = cycle;
+      last = last_vox_cycle > last_evt_cycle ? last_vox_cycle : last_evt_cycle;
+      csr_read(REG_STATUS, data);
+      if (data[3] === 1'b1)
+        return;
+      if (asked > last + 24) begin
+        fail($sformatf("%s: STATUS.IDLE 0 in a read asked %0d cycles after the last stream transfer", what,
+                       asked - last));
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS.IDLE never set", what));
+  endtask
+
+  task automatic expect_busy(string what);
+    logic [31:0] data;
+    csr_read(REG_STATUS, data);
+    if (data[3] !== 1'b0)
+      fail($sformatf("%s: STATUS.IDLE set", what));
   endtask
 
   task automatic check_counters();
     logic [31:0] data;
+    check_idle("drained");
     for (int i = 0; i < COUNTERS; i++) begin
       csr_read(REG_EVENTS + 4 * i, data);
       if (i == CNT_DROPPED && model.bound_drop_limit > 0) begin
@@ -1079,6 +1161,35 @@ module vgb_tb;
       fail("workload closed fewer than two windows");
   endtask
 
+  // Bank-disjoint pairs into one tile of stripe 3, so that only the banks
+  // limit the rate. The rate is recorded, not judged.
+  task automatic run_hotstripe();
+    int     beats;
+    longint start;
+    longint now;
+    real    rate;
+    logic [31:0] word [2];
+    commit(0, 0, 128, 100);
+    start = 64'h0_1000_0000;
+    put_time(start);
+    flush_words();
+    beats = 2000;
+    measure = 1;
+    for (int n = 0; n < beats; n++) begin
+      now = start + (n * 60) / beats;
+      // tile (15, 10), lane 0 on local columns 0 and 1 mod 4, lane 1 on 2 and 3
+      for (int lane = 0; lane < 2; lane++)
+        word[lane] = event_word(rnd() % 2, int'(now & 63), hd_x(240 + 4 * rnd_range(0, 3) + 2 * lane, 8 * rnd_range(0, 1)),
+                                2 * (160 + rnd_range(0, 14)) + rnd_range(0, 1));
+      send_beat({word[1], word[0]});
+    end
+    measure = 0;
+    close_and_drain();
+    check_counters();
+    rate = measure_events > 0 ? real'(measure_events) / real'(measure_last - measure_first + 1) : 0.0;
+    $display("FIGURE hotstripe_rate %0.3f events a cycle at LANES = %0d", rate, LANES);
+  endtask
+
   task automatic run_random();
     int     window_us;
     longint start;
@@ -1170,13 +1281,37 @@ module vgb_tb;
     for (int w = 8; w < 10; w++)
       random_window(start + w * window_us, window_us, 80, 8, 0, 100, 8'hFF);
     flush_words();
+
+    // Empty windows past number 255 behind long stalls. Time words 128 us
+    // apart close one window each, and a fifth window waits for the oldest
+    // end mark while the NPU is stalled.
+    pace = 0;
+    start = ((model.window_end + 63) >> 6) << 6;
+    for (int k = 0; k < 270; k++) begin
+      if (k % 90 == 0) begin
+        npu_mode = 2;
+        fork
+          begin
+            cycles(1500);
+            npu_mode = 1;
+          end
+        join_none
+      end
+      put_time(start + 128 * k);
+    end
+    flush_words();
     close_and_drain();
     check_counters();
+    if (model.last_end_window < 256)
+      fail($sformatf("last end mark was of window %0d, not past 255", model.last_end_window));
+    if (ends_received != model.counter[CNT_WINDOWS])
+      fail($sformatf("%0d end marks for %0d windows", ends_received, model.counter[CNT_WINDOWS]));
   endtask
 
   // Slot exhaustion with SPILL 1 and 0, and a third window behind a stall.
   task automatic run_drops();
     longint start;
+    longint now;
     logic [31:0] data;
     start = 64'h0_0040_0000;
     sent_high = -1;
@@ -1219,6 +1354,7 @@ module vgb_tb;
       flush_words();
     end
     cycles(200);
+    expect_busy("windows 2 to 4 behind the stalled NPU");
     npu_mode = 0;
     wait_drained();
     model.bound_mode = 0;
@@ -1247,6 +1383,28 @@ module vgb_tb;
     wait_drained();
     model.held_window = -1;
     pace = 1;
+
+    // Last free slots against several new tiles. Window 8 leaves two slots
+    // of stripe 6 for a footprint on the corner of four new tiles, so only
+    // the tiles of its top row get them.
+    now = model.window_start + 64;
+    for (int t = 0; t < 14; t++)
+      put_event(1, now + t, hd_x(480 + 16 * (t % 5) + 3, 0), 2 * (16 * (t / 5) + 4));
+    put_event(1, now + 20, hd_x(511, 8), 2 * 95 + 1);
+    flush_words();
+    put_time(model.window_end + 64);
+    flush_words();
+    wait_drained();
+
+    // window 9 leaves one slot for a beat whose two lanes each need a new tile
+    now = model.window_start + 64;
+    for (int t = 0; t < 15; t++)
+      put_event(0, now + t, hd_x(480 + 16 * (t % 5) + 6, 8), 2 * (16 * (t / 5) + 8));
+    flush_words();
+    put_time(now + 20);
+    flush_words();
+    send_beat({event_word(1, int'((now + 20) & 63), hd_x(480 + 16 * 2 + 5, 0), 2 * (16 * 4 + 2)),
+               event_word(1, int'((now + 20) & 63), hd_x(480 + 16 * 1 + 5, 0), 2 * (16 * 4 + 2))});
     close_and_drain();
     check_counters();
     csr_read(REG_DROPPED, data);
@@ -1599,12 +1757,17 @@ module vgb_tb;
     flush_words();
     pace = 0;
 
-    // close window 1 and wait for its drain to start
+    // let window 0 end, then close window 1 and wait for its drain to start
+    wait_drained();
     put_time(start + 700);
     flush_words();
     while (m_vox_tvalid !== 1'b1)
       cycles(1);
     cycles(5);
+
+    // window 0 has ended, and window 1 is cut in its drain
+    if (end_numbers.size() != 1 || end_numbers[0] != 0)
+      fail($sformatf("%0d end marks before the core reset, expected window 0 alone", end_numbers.size()));
 
     // a beat is offered across the reset and until the port is ready again
     stop_poll = 0;
@@ -1665,6 +1828,13 @@ module vgb_tb;
     csr_check(REG_ACTIVE_WINDOW);
     close_and_drain();
     check_counters();
+
+    // numbering restarts at 0, and the cut windows never end
+    if (end_numbers.size() != 1 + model.counter[CNT_WINDOWS])
+      fail($sformatf("%0d end marks for 1 + %0d windows", end_numbers.size(), model.counter[CNT_WINDOWS]));
+    for (int i = 1; i < end_numbers.size(); i++)
+      if (end_numbers[i] != i - 1)
+        fail($sformatf("end mark %0d after the core reset is of window %0d", i - 1, end_numbers[i]));
   endtask
 
   // A csr reset in mid-traffic: the core keeps its set and its counters.
@@ -1729,6 +1899,7 @@ module vgb_tb;
   // Review findings that need a directed case.
   task automatic run_directed();
     longint start;
+    longint now;
     bit     taken;
     int     delay;
     store_tiles = 1;
@@ -1764,6 +1935,8 @@ module vgb_tb;
       end
     end
     flush_words();
+    cycles(40);
+    expect_busy("window 0 open with its tiles in slots");
 
     // window 1: twelve tiles of stripe 2, the first in raster order spilled
     // into the other half, so that their drain meets window 2's events
@@ -1808,6 +1981,35 @@ module vgb_tb;
     end
     close_and_drain();
     check_counters();
+
+    // SPILL 0 with window n + 1 kept out of stripe 5, so window n + 2 takes
+    // the half, and at one lane the quarter, that window n drains from
+    csr_write(REG_CTRL, 32'h0);
+    cycles(20);
+    now = model.window_start + 64;
+    for (int n = 0; n < 8; n++)
+      put_event(n % 2, now + n, hd_x(400 + 16 * (n % 2) + 3, 8 * (n % 2)), 2 * (16 * 10 + 4 + n));
+    flush_words();
+    npu_mode = 2;
+    pace = 0;
+    put_time(model.window_end + 64);
+    flush_words();
+    put_event(1, model.window_start + 70, hd_x(100, 0), 2 * 50);
+    flush_words();
+    put_time(model.window_end + 64);
+    flush_words();
+    now = model.window_start + 64;
+    for (int n = 0; n < 440; n++) begin
+      if (n == 40)
+        npu_mode = 0;
+      put_event(n % 3 != 0, now + n / 8, hd_x(400 + 3 + n % 11, 8 * (n % 2)), 2 * (16 * 12 + n % 13) + n % 2);
+    end
+    flush_words();
+    pace = 1;
+    close_and_drain();
+    csr_write(REG_CTRL, 32'h1);
+    cycles(20);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1836,6 +2038,11 @@ module vgb_tb;
     sent_high = -1;
     beat_index = 0;
     tiles_received = 0;
+    ends_received = 0;
+    last_tile_cycle = 0;
+    stalled_since_tile = 0;
+    last_vox_cycle = 0;
+    last_evt_cycle = 0;
     drain_cycles_max = 0;
     store_tiles = 0;
     measure = 0;
@@ -1861,6 +2068,7 @@ module vgb_tb;
       "core_reset":   run_core_reset();
       "csr_reset":    run_csr_reset();
       "directed":     run_directed();
+      "hotstripe":    run_hotstripe();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -2,8 +2,15 @@
 // vgb_part.sv : voxel-grid partition of one 80-column stripe
 // ============================================================================
 
+// The setting comes from a define rather than from the top, because the
+// partition is replaced by its netlist, which has no parameter, in the
+// gate-level runs of the top.
+`ifndef VGB_LANES
+`define VGB_LANES 2
+`endif
+
 module vgb_part #(
-    parameter int LANES = 2
+    parameter int LANES = `VGB_LANES
 ) (
     input  logic                  core_clk,
     input  logic                  core_rst_n,
@@ -49,6 +56,13 @@ module vgb_part #(
 );
 
     localparam int BANKS = 4 * LANES;
+    localparam int SELECT_BITS = LANES == 1 ? 2 : 1;
+
+    // Banks are formed from whole bits of the cell position, and the 16
+    // macros are shared evenly among them, so only 1, 2 and 4 lanes exist.
+    if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_check
+        $error("vgb_part: LANES = %0d is not supported, use 1, 2 or 4", LANES);
+    end
 
     // ========================================================================
     // Reset
@@ -199,12 +213,12 @@ module vgb_part #(
     logic                 p3_ready;
     logic                 close_room;
     logic [1:0]           lane_keep;
-    logic [1:0][7:0]      bank_enable;
-    logic [1:0][7:0]      bank_half;
-    logic [1:0][7:0][6:0] bank_address;
-    logic [1:0][7:0]      bank_cell_half;
-    logic [1:0][7:0][3:0] bank_weight0;
-    logic [1:0][7:0][3:0] bank_weight1;
+    logic [1:0][BANKS-1:0]      bank_enable;
+    logic [1:0][BANKS-1:0][SELECT_BITS-1:0] bank_half;
+    logic [1:0][BANKS-1:0][6:0] bank_address;
+    logic [1:0][BANKS-1:0]      bank_cell_half;
+    logic [1:0][BANKS-1:0][3:0] bank_weight0;
+    logic [1:0][BANKS-1:0][3:0] bank_weight1;
     logic                 close_fire;
     logic [1:0]           close_fire_tag;
     logic                 take_fire;
@@ -217,7 +231,9 @@ module vgb_part #(
     logic [15:0][1:0]     slot_tag;
     logic                 slot_in_use;
 
-    vgb_part_slots u_slots (
+    vgb_part_slots #(
+        .LANES (LANES)
+    ) u_slots (
         .clk            (core_clk),
         .rst_n          (reset_n),
         .cfg_spill      (cfg_spill),
@@ -279,7 +295,9 @@ module vgb_part #(
     logic [1:0]       close_tag;
     logic             arbiter_busy;
 
-    vgb_part_arbiter u_arbiter (
+    vgb_part_arbiter #(
+        .LANES (LANES)
+    ) u_arbiter (
         .clk               (core_clk),
         .rst_n             (reset_n),
         .p2_advance        (p2_advance),
@@ -314,7 +332,7 @@ module vgb_part #(
     // P4 to P7 read-modify-write, one unit a macro
     // ========================================================================
 
-    // Macro 2b + h is bank b in slot half h
+    // Macro (16 / BANKS) b + h is bank b with macro select h
     logic [15:0][63:0] read_value;
     logic [15:0]       bank_busy;
 
@@ -344,7 +362,9 @@ module vgb_part #(
 
     logic drain_busy;
 
-    vgb_part_drain u_drain (
+    vgb_part_drain #(
+        .LANES (LANES)
+    ) u_drain (
         .clk              (core_clk),
         .port_rst_n       (core_rst_n),
         .rst_n            (reset_n),

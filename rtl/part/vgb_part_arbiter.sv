@@ -2,19 +2,23 @@
 // vgb_part_arbiter.sv : lane to macro crossbar and port arbitration
 // ============================================================================
 
-module vgb_part_arbiter (
+module vgb_part_arbiter #(
+    parameter int LANES = 2,
+    localparam int BANKS = 4 * LANES,
+    localparam int SELECT_BITS = LANES == 1 ? 2 : 1
+) (
     input  logic                  clk,
     input  logic                  rst_n,
 
     // slot lookup results
     input  logic                  p2_advance,
     input  logic [1:0]            lane_keep,
-    input  logic [1:0][7:0]       bank_enable,
-    input  logic [1:0][7:0]       bank_half,
-    input  logic [1:0][7:0][6:0]  bank_address,
-    input  logic [1:0][7:0]       bank_cell_half,
-    input  logic [1:0][7:0][3:0]  bank_weight0,
-    input  logic [1:0][7:0][3:0]  bank_weight1,
+    input  logic [1:0][BANKS-1:0] bank_enable,
+    input  logic [1:0][BANKS-1:0][SELECT_BITS-1:0] bank_half,
+    input  logic [1:0][BANKS-1:0][6:0] bank_address,
+    input  logic [1:0][BANKS-1:0] bank_cell_half,
+    input  logic [1:0][BANKS-1:0][3:0] bank_weight0,
+    input  logic [1:0][BANKS-1:0][3:0] bank_weight1,
     input  logic [1:0]            lane_positive,
     input  logic [1:0][1:0]       lane_first_bin,
     input  logic                  p2_close,
@@ -41,38 +45,44 @@ module vgb_part_arbiter (
     output logic                  busy
 );
 
+    localparam int MACROS_PER_BANK = 16 / BANKS;
+
     // Transfer word: lanes, bank fields, polarity, first bin, close marker
-    localparam int WORD_BITS = 2 + 16 + 16 + 112 + 16 + 64 + 64 + 2 + 4 + 1 + 2;
+    localparam int WORD_BITS = 2 + 2 * BANKS * (1 + SELECT_BITS + 7 + 1 + 4 + 4) + 2 + 4 + 1 + 2;
 
     logic [WORD_BITS-1:0] incoming;
     logic [WORD_BITS-1:0] spare;
     logic                 spare_valid;
 
     logic [1:0]           lane_valid;
-    logic [1:0][7:0]      enable;
-    logic [1:0][7:0]      half;
-    logic [1:0][7:0][6:0] address;
-    logic [1:0][7:0]      cell_half;
-    logic [1:0][7:0][3:0] weight0;
-    logic [1:0][7:0][3:0] weight1;
+    logic [1:0][BANKS-1:0]      enable;
+    logic [1:0][BANKS-1:0][SELECT_BITS-1:0] half;
+    logic [1:0][BANKS-1:0][6:0] address;
+    logic [1:0][BANKS-1:0]      cell_half;
+    logic [1:0][BANKS-1:0][3:0] weight0;
+    logic [1:0][BANKS-1:0][3:0] weight1;
     logic [1:0]           positive;
     logic [1:0][1:0]      first_bin;
     logic                 close;
     logic [1:0]           tag;
 
-    logic [1:0][7:0]      drain_clash;
-    logic [7:0]           lane_clash;
+    logic [1:0][BANKS-1:0] drain_clash;
+    logic [BANKS-1:0]      lane_clash;
     logic [1:0]           go;
     logic                 done;
 
-    // Conflicts by bank
+    // Conflicts by macro of each bank
     always_comb begin
-        for (int b = 0; b < 8; b++) begin
-            drain_clash[0][b] = enable[0][b] && drain_macro[2 * b + int'(half[0][b])];
-            drain_clash[1][b] = enable[1][b] && drain_macro[2 * b + int'(half[1][b])];
+        for (int b = 0; b < BANKS; b++) begin
+            drain_clash[0][b] = enable[0][b] && drain_macro[bank_macro(b, half[0][b])];
+            drain_clash[1][b] = enable[1][b] && drain_macro[bank_macro(b, half[1][b])];
             lane_clash[b]     = enable[0][b] && enable[1][b] && half[0][b] == half[1][b];
         end
     end
+
+    function automatic int bank_macro(input int bank, input logic [SELECT_BITS-1:0] select);
+        return MACROS_PER_BANK == 1 ? bank : MACROS_PER_BANK * bank + int'(select);
+    endfunction
 
     // Grants
     // The drain always wins. Lane 1 goes only with lane 0 or after it, so
@@ -94,20 +104,22 @@ module vgb_part_arbiter (
             logic from_drain;
             logic from_lane0;
             logic from_lane1;
+            int   b;
+            b          = m / MACROS_PER_BANK;
             from_drain = drain_macro[m];
-            from_lane0 = go[0] && enable[0][m / 2] && (m % 2 == int'(half[0][m / 2]));
-            from_lane1 = go[1] && enable[1][m / 2] && (m % 2 == int'(half[1][m / 2]));
+            from_lane0 = go[0] && enable[0][b] && (MACROS_PER_BANK == 1 || m % MACROS_PER_BANK == int'(half[0][b]));
+            from_lane1 = go[1] && enable[1][b] && (MACROS_PER_BANK == 1 || m % MACROS_PER_BANK == int'(half[1][b]));
 
             request_valid[m]     = from_drain || from_lane0 || from_lane1;
             request_clear[m]     = from_drain;
             request_address[m]   = ({7{from_drain}} & drain_address)
-                                 | ({7{from_lane0}} & address[0][m / 2])
-                                 | ({7{from_lane1}} & address[1][m / 2]);
+                                 | ({7{from_lane0}} & address[0][b])
+                                 | ({7{from_lane1}} & address[1][b]);
             request_positive[m]  = (from_lane0 & positive[0]) | (from_lane1 & positive[1]);
             request_bin[m]       = ({2{from_lane0}} & first_bin[0]) | ({2{from_lane1}} & first_bin[1]);
-            request_cell_half[m] = (from_lane0 & cell_half[0][m / 2]) | (from_lane1 & cell_half[1][m / 2]);
-            request_weight0[m]   = ({4{from_lane0}} & weight0[0][m / 2]) | ({4{from_lane1}} & weight0[1][m / 2]);
-            request_weight1[m]   = ({4{from_lane0}} & weight1[0][m / 2]) | ({4{from_lane1}} & weight1[1][m / 2]);
+            request_cell_half[m] = (from_lane0 & cell_half[0][b]) | (from_lane1 & cell_half[1][b]);
+            request_weight0[m]   = ({4{from_lane0}} & weight0[0][b]) | ({4{from_lane1}} & weight0[1][b]);
+            request_weight1[m]   = ({4{from_lane0}} & weight1[0][b]) | ({4{from_lane1}} & weight1[1][b]);
         end
     end
 

@@ -2,7 +2,9 @@
 // vgb_part_drain.sv : window queue, tile read-then-clear and beat output
 // ============================================================================
 
-module vgb_part_drain (
+module vgb_part_drain #(
+    parameter int LANES = 2
+) (
     input  logic                  clk,
     input  logic                  port_rst_n,
     input  logic                  rst_n,
@@ -159,11 +161,20 @@ module vgb_part_drain (
     // A credit comes back eight cycles after its issue, so four credits hold
     // one beat a cycle with no margin. A further return stage needs a deeper
     // FIFO and more credits.
+    //
+    // At one lane a read returns one beat, so a tile takes 64 reads, and two
+    // reads in consecutive cycles fill one FIFO entry. The credit is taken
+    // by the first and the second always follows it.
+    localparam int READ_BITS   = LANES == 1 ? 6 : 5;
+    localparam int COLUMN_BITS = READ_BITS - 4;
+
     logic       reading;
     logic [3:0] tile_slot;
     logic [2:0] tile_x;
     logic [4:0] tile_y;
-    logic [4:0] read_index;
+    logic [READ_BITS-1:0] read_index;
+    logic       second_read;
+    logic       last_entry;
     logic [2:0] issue_count;
     logic [2:0] fifo_read;
     logic [2:0] outstanding;
@@ -177,7 +188,9 @@ module vgb_part_drain (
     assign take_fire  = !reading && queue_count != 3'd0 && settle == 2'd0 && found;
     assign take_slot  = found_slot;
     assign issue_end  = !reading && queue_count != 3'd0 && settle == 2'd0 && !found && credit_ok;
-    assign issue_read = reading && credit_ok;
+    assign second_read = LANES == 1 && read_index[0];
+    assign last_entry  = LANES == 1 ? read_index[READ_BITS-1:1] == '1 : read_index == '1;
+    assign issue_read = reading && (credit_ok || second_read);
     assign queue_pop  = issue_end;
 
     always_ff @(posedge clk) begin
@@ -188,8 +201,8 @@ module vgb_part_drain (
             reading    <= 1'b1;
             read_index <= '0;
         end else if (issue_read) begin
-            read_index <= read_index + 5'd1;
-            if (read_index == 5'd31) begin
+            read_index <= read_index + 1'b1;
+            if (&read_index) begin
                 reading <= 1'b0;
             end
         end
@@ -206,7 +219,7 @@ module vgb_part_drain (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             issue_count <= '0;
-        end else if (issue_read || issue_end) begin
+        end else if ((issue_read && !second_read) || issue_end) begin
             issue_count <= issue_count + 3'd1;
         end
     end
@@ -222,7 +235,7 @@ module vgb_part_drain (
     logic [7:3]      token_last;
     logic [7:3][3:0] token_slot;
     logic [6:3][3:0] token_row;
-    logic            token_column;
+    logic [COLUMN_BITS-1:0] token_column;
     logic [7:3][2:0] token_tile_x;
     logic [7:3][4:0] token_tile_y;
     logic [7:3][1:0] token_tag;
@@ -237,63 +250,116 @@ module vgb_part_drain (
 
     always_ff @(posedge clk) begin
         token_end    <= {token_end[6:3], issue_end};
-        token_last   <= {token_last[6:3], read_index == 5'd31};
+        token_last   <= {token_last[6:3], last_entry};
         token_slot   <= {token_slot[6:3], tile_slot};
-        token_row    <= {token_row[5:3], read_index[4:1]};
-        token_column <= read_index[0];
+        token_row    <= {token_row[5:3], read_index[READ_BITS-1 -: 4]};
+        token_column <= read_index[COLUMN_BITS-1:0];
         token_tile_x <= {token_tile_x[6:3], issue_end ? 3'd0 : tile_x};
         token_tile_y <= {token_tile_y[6:3], issue_end ? 5'd0 : tile_y};
         token_tag    <= {token_tag[6:3], head_tag};
     end
 
     // Macros of the read, registered at issue for the arbitration
+    logic [1:0] issue_row;
+
+    assign issue_row = read_index[READ_BITS-4 +: 2];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             drain_macro <= '0;
         end else begin
             for (int m = 0; m < 16; m++) begin
-                drain_macro[m] <= issue_read && m / 8 == int'(read_index[1])
-                                  && m % 2 == int'(tile_slot[3]);
+                case (LANES)
+                    1:       drain_macro[m] <= issue_read && m / 8 == int'(issue_row[0])
+                                               && m % 4 == int'(tile_slot[3:2]);
+                    4:       drain_macro[m] <= issue_read && m / 4 == int'(issue_row[1:0]);
+                    default: drain_macro[m] <= issue_read && m / 8 == int'(issue_row[0])
+                                               && m % 2 == int'(tile_slot[3]);
+                endcase
             end
         end
     end
 
-    assign drain_address = {token_slot[3][2:0], token_row[3][3:1], token_column};
+    if (LANES == 1) begin : g_address_one
+        assign drain_address = {token_slot[3][1:0], token_row[3][3:1], token_column};
+    end else if (LANES == 4) begin : g_address_four
+        assign drain_address = {token_slot[3][3:0], token_row[3][3:2], token_column};
+    end else begin : g_address_two
+        assign drain_address = {token_slot[3][2:0], token_row[3][3:1], token_column};
+    end
 
-    // Slot release after the last clear of the tile has been written
-    assign free_fire = token_valid[7] && !token_end[7] && token_last[7];
+    // Slot release after the last clear of the tile has been written. At
+    // one lane both reads of the last entry carry token_last.
+    logic [7:6] token_second;
+
+    if (LANES == 1) begin : g_second
+        logic [7:3] second_stage;
+
+        always_ff @(posedge clk) begin
+            second_stage <= {second_stage[6:3], issue_read && second_read};
+        end
+
+        assign token_second = second_stage[7:6];
+    end else begin : g_no_second
+        assign token_second = '0;
+    end
+
+    assign free_fire = token_valid[7] && !token_end[7] && token_last[7] && (LANES != 1 || token_second[7]);
     assign free_slot = token_slot[7];
 
     // ------------------------------------------------------------------------
     // Row return
     // ------------------------------------------------------------------------
 
-    // The row is gathered over two cycles. Each bank pair picks the slot's
-    // half beside its macros in stage 6, and each word picks its row parity
-    // in stage 7 as it enters the FIFO. Every select, clear and write enable
-    // has its own register copy for 32 or 64 bits, so no select net crosses
-    // the partition with a large load.
+    // The row is gathered over two cycles. Each macro pair is narrowed to one
+    // word in stage 6, and the words of the row are picked in stage 7 as they
+    // enter the FIFO. Every select, clear and write enable has its own
+    // register copy for 32 or 64 bits, so no select net crosses the
+    // partition with a large load.
     logic [7:0][1:0]  pair_half;
     logic [7:0][1:0]  pair_clear;
     logic [7:0][63:0] pair_word;
     logic [3:0][1:0]  word_row;
+    logic [3:0][1:0]  word_macro;
+    logic             pair_select;
+
+    // Pair p is macros 2p and 2p + 1 by slot half at two lanes, and macros
+    // p and 8 + p by row parity at one lane and by row bit 1 at four.
+    function automatic int pair_macro(input int pair, input int select);
+        return LANES == 2 ? 2 * pair + select : pair + 8 * select;
+    endfunction
+
+    always_comb begin
+        case (LANES)
+            1:       pair_select = token_row[5][0];
+            4:       pair_select = token_row[5][1];
+            default: pair_select = token_slot[5][3];
+        endcase
+    end
 
     always_ff @(posedge clk) begin
-        pair_half  <= {16{token_slot[5][3]}};
+        pair_half  <= {16{pair_select}};
         pair_clear <= {16{token_end[5]}};
         word_row   <= {8{token_row[6][0]}};
     end
 
-    // Macro 2b + h is bank b in slot half h
+    if (LANES == 1) begin : g_word_macro
+        always_ff @(posedge clk) begin
+            word_macro <= {4{token_slot[6][3:2]}};
+        end
+    end else begin : g_no_word_macro
+        assign word_macro = '0;
+    end
+
     always_ff @(posedge clk) begin
-        for (int b = 0; b < 8; b++) begin
+        for (int p = 0; p < 8; p++) begin
             for (int k = 0; k < 2; k++) begin
-                if (pair_clear[b][k]) begin
-                    pair_word[b][32 * k +: 32] <= '0;
-                end else if (pair_half[b][k]) begin
-                    pair_word[b][32 * k +: 32] <= read_value[2 * b + 1][32 * k +: 32];
+                if (pair_clear[p][k]) begin
+                    pair_word[p][32 * k +: 32] <= '0;
+                end else if (pair_half[p][k]) begin
+                    pair_word[p][32 * k +: 32] <= read_value[pair_macro(p, 1)][32 * k +: 32];
                 end else begin
-                    pair_word[b][32 * k +: 32] <= read_value[2 * b][32 * k +: 32];
+                    pair_word[p][32 * k +: 32] <= read_value[pair_macro(p, 0)][32 * k +: 32];
                 end
             end
         end
@@ -317,6 +383,7 @@ module vgb_part_drain (
     logic                    fifo_filled;
     logic                    fifo_push;
     logic [255:0]            row_words;
+    logic [127:0]            beat_cells;
     logic                    beat_half;
     logic                    head_end;
 
@@ -333,10 +400,20 @@ module vgb_part_drain (
         end
     end
 
-    assign fifo_push = token_valid[7];
+    // One lane: cell {x[1], x[0]} of the beat is cell x[1] of the word of
+    // bank x[0], in pair 4 x[0] + s[3:2]
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            beat_cells[32 * i +: 32] = pair_word[4 * (i % 2) + int'(word_macro[i])][32 * (i / 2) +: 32];
+        end
+    end
+
+    assign fifo_push = token_valid[7] && !token_second[7];
 
     // Write enables are decoded a cycle ahead, one copy a word and one for
     // the beat fields. Credits are taken at issue, so a push always has room.
+    // At one lane bit 0 writes the first beat of the entry, bit 1 the second
+    // beat a cycle after the push, and bit 4 the beat fields.
     assign write_next = fifo_write[1:0] + 2'(fifo_push);
 
     always_ff @(posedge clk) begin
@@ -344,7 +421,13 @@ module vgb_part_drain (
             entry_write <= '0;
         end else begin
             for (int e = 0; e < DEPTH; e++) begin
-                entry_write[e] <= {5{token_valid[6] && write_next == 2'(e)}};
+                if (LANES == 1) begin
+                    entry_write[e] <= {token_valid[6] && !token_second[6] && write_next == 2'(e), 2'b00,
+                                       token_valid[6] && token_second[6] && write_next - 2'd1 == 2'(e),
+                                       token_valid[6] && !token_second[6] && write_next == 2'(e)};
+                end else begin
+                    entry_write[e] <= {5{token_valid[6] && write_next == 2'(e)}};
+                end
             end
         end
     end
@@ -352,7 +435,13 @@ module vgb_part_drain (
     always_ff @(posedge clk) begin
         for (int e = 0; e < DEPTH; e++) begin
             for (int i = 0; i < 4; i++) begin
-                if (entry_write[e][i]) begin
+                if (LANES == 1) begin
+                    for (int k = 0; k < 2; k++) begin
+                        if (entry_write[e][k]) begin
+                            fifo_data[e][64 * i + 32 * k +: 32] <= beat_cells[32 * i +: 32];
+                        end
+                    end
+                end else if (entry_write[e][i]) begin
                     fifo_data[e][64 * i +: 64] <= row_words[64 * i +: 64];
                 end
             end

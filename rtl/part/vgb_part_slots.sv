@@ -2,7 +2,11 @@
 // vgb_part_slots.sv : tile slot table, lookup, allocation and drops
 // ============================================================================
 
-module vgb_part_slots (
+module vgb_part_slots #(
+    parameter int LANES = 2,
+    localparam int BANKS = 4 * LANES,
+    localparam int SELECT_BITS = LANES == 1 ? 2 : 1
+) (
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     cfg_spill,
@@ -23,7 +27,7 @@ module vgb_part_slots (
     input  logic [1:0][1:0][4:0]     tile_y,
     input  logic [1:0][1:0][3:0]     column,
     input  logic [1:0][1:0][3:0]     row,
-    input  logic [1:0][3:0][7:0]     cell_bank,
+    input  logic [1:0][3:0][BANKS-1:0] cell_bank,
     input  logic [1:0][1:0][1:0][3:0] column_weight,
     input  logic [1:0][3:0]          fraction_y,
 
@@ -32,12 +36,13 @@ module vgb_part_slots (
     input  logic                     close_room,
     output logic                     p2_advance,
     output logic [1:0]               lane_keep,
-    output logic [1:0][7:0]          bank_enable,
-    output logic [1:0][7:0]          bank_half,
-    output logic [1:0][7:0][6:0]     bank_address,
-    output logic [1:0][7:0]          bank_cell_half,
-    output logic [1:0][7:0][3:0]     bank_weight0,
-    output logic [1:0][7:0][3:0]     bank_weight1,
+    output logic [1:0][BANKS-1:0]    bank_enable,
+    // macro within the bank, the slot half at two lanes
+    output logic [1:0][BANKS-1:0][SELECT_BITS-1:0] bank_half,
+    output logic [1:0][BANKS-1:0][6:0] bank_address,
+    output logic [1:0][BANKS-1:0]    bank_cell_half,
+    output logic [1:0][BANKS-1:0][3:0] bank_weight0,
+    output logic [1:0][BANKS-1:0][3:0] bank_weight1,
     output logic [1:0]               st_drop,
 
     // slot state changes from the back end
@@ -313,14 +318,37 @@ module vgb_part_slots (
         end
     end
 
+    // Macro in the bank, word and cell of each footprint cell
+    logic [1:0][3:0][SELECT_BITS-1:0] cell_macro;
+    logic [1:0][3:0][6:0]             cell_address;
+    logic [1:0][3:0]                  cell_half;
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_cell_lane
+        for (genvar k = 0; k < 4; k++) begin : g_cell
+            if (LANES == 1) begin : g_one
+                assign cell_macro[lane][k]   = cell_slot[lane][k][3:2];
+                assign cell_address[lane][k] = {cell_slot[lane][k][1:0], row[lane][k / 2][3:1], column[lane][k % 2][3:2]};
+                assign cell_half[lane][k]    = column[lane][k % 2][1];
+            end else if (LANES == 4) begin : g_four
+                assign cell_macro[lane][k]   = '0;
+                assign cell_address[lane][k] = {cell_slot[lane][k], row[lane][k / 2][3:2], column[lane][k % 2][3]};
+                assign cell_half[lane][k]    = column[lane][k % 2][2];
+            end else begin : g_two
+                assign cell_macro[lane][k]   = cell_slot[lane][k][3];
+                assign cell_address[lane][k] = {cell_slot[lane][k][2:0], row[lane][k / 2][3:1], column[lane][k % 2][3]};
+                assign cell_half[lane][k]    = column[lane][k % 2][2];
+            end
+        end
+    end
+
     // A footprint meets four different banks, so at most one cell selects
     // each bank and the fields are merged with OR.
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             lane_keep[lane] = |keep[lane];
-            for (int b = 0; b < 8; b++) begin
+            for (int b = 0; b < BANKS; b++) begin
                 bank_enable[lane][b]    = 1'b0;
-                bank_half[lane][b]      = 1'b0;
+                bank_half[lane][b]      = '0;
                 bank_address[lane][b]   = '0;
                 bank_cell_half[lane][b] = 1'b0;
                 bank_weight0[lane][b]   = '0;
@@ -329,10 +357,9 @@ module vgb_part_slots (
                     logic select;
                     select = keep[lane][k] && cell_bank[lane][k][b];
                     bank_enable[lane][b]    = bank_enable[lane][b] | select;
-                    bank_half[lane][b]      = bank_half[lane][b] | (select & cell_slot[lane][k][3]);
-                    bank_address[lane][b]   = bank_address[lane][b]
-                        | ({7{select}} & {cell_slot[lane][k][2:0], row[lane][k / 2][3:1], column[lane][k % 2][3]});
-                    bank_cell_half[lane][b] = bank_cell_half[lane][b] | (select & column[lane][k % 2][2]);
+                    bank_half[lane][b]      = bank_half[lane][b] | ({SELECT_BITS{select}} & cell_macro[lane][k]);
+                    bank_address[lane][b]   = bank_address[lane][b] | ({7{select}} & cell_address[lane][k]);
+                    bank_cell_half[lane][b] = bank_cell_half[lane][b] | (select & cell_half[lane][k]);
                     bank_weight0[lane][b]   = bank_weight0[lane][b] | ({4{select}} & cell_weight[lane][0][k % 2][k / 2]);
                     bank_weight1[lane][b]   = bank_weight1[lane][b] | ({4{select}} & cell_weight[lane][1][k % 2][k / 2]);
                 end

@@ -40,14 +40,25 @@ module vgb_clk_rst (
     // ------------------------------------------------------------------------
 
     logic divider_rst_n;
+    logic divider_rst_sync_n;
     logic csr_phase;
 
     // The divider stops only while both resets are asserted, so a reset of
-    // one domain alone leaves csr_clk running.
+    // one domain alone leaves csr_clk running. Its release is retimed on
+    // core_clk, and the flop itself resets synchronously.
     assign divider_rst_n = core_rst_n | csr_rst_n;
 
-    always_ff @(posedge core_clk or negedge divider_rst_n) begin
-        if (!divider_rst_n) begin
+    vgb_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_divider_rst_sync (
+        .clk   (core_clk),
+        .rst_n (divider_rst_n),
+        .d     (1'b1),
+        .q     (divider_rst_sync_n)
+    );
+
+    always_ff @(posedge core_clk) begin
+        if (!divider_rst_sync_n) begin
             csr_phase <= 1'b0;
         end else begin
             csr_phase <= ~csr_phase;

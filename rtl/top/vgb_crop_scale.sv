@@ -37,6 +37,8 @@ module vgb_crop_scale (
     output logic                out_close,
     output logic [1:0]          out_tag,
 
+    // status and counters
+    output logic                busy,
     output logic [31:0]         off_grid_count
 );
 
@@ -165,6 +167,8 @@ module vgb_crop_scale (
             out_valid <= c2_valid & ((|on_grid) | c2_close);
         end
     end
+
+    assign busy = c1_valid | c2_valid | out_valid;
 
     always_ff @(posedge clk) begin
         if (advance) begin

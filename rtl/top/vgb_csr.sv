@@ -38,6 +38,7 @@ module vgb_csr (
 
     // core status, read on core_clk registers
     input  logic        core_ready,
+    input  logic        core_idle,
     input  logic        time_valid,
     input  logic [13:0] active_window,
     input  logic [31:0] event_count,
@@ -270,7 +271,7 @@ module vgb_csr (
         case (ar_addr)
             ADDR_ID:            read_value = BLOCK_ID;
             ADDR_CTRL:          read_value = {31'b0, cfg_spill};
-            ADDR_STATUS:        read_value = {29'b0, core_ready, time_valid, cfg_pending};
+            ADDR_STATUS:        read_value = {28'b0, core_idle, core_ready, time_valid, cfg_pending};
             ADDR_CROP_X:        read_value = {21'b0, staged_crop_x};
             ADDR_CROP_Y:        read_value = {21'b0, staged_crop_y};
             ADDR_SCALE:         read_value = {23'b0, staged_scale};

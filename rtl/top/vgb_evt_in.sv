@@ -22,6 +22,7 @@ module vgb_evt_in (
     output logic [1:0][10:0]    dec_y,
 
     // status and counters
+    output logic                busy,
     output logic                time_valid,
     output logic [31:0]         event_count,
     output logic [31:0]         time_word_count,
@@ -56,6 +57,7 @@ module vgb_evt_in (
     );
 
     assign evt_tready_q = skid_ready & core_ready;
+    assign busy         = beat_valid | dec_valid;
 
     // ------------------------------------------------------------------------
     // Word decode

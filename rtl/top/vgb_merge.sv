@@ -28,14 +28,20 @@ module vgb_merge #(
     input  logic [1:0]          dr_last,
     input  logic [1:0]          dr_end,
     input  logic [1:0][1:0]     st_drop,
+    input  logic [1:0]          st_idle,
+
+    // spine stage of this column holds a word
+    input  logic                spine_busy,
 
     // status toward the west end
     input  logic                retire_in,
     input  logic                tile_in,
     input  logic [4:0]          drop_in,
+    input  logic                idle_in,
     output logic                retire_out,
     output logic                tile_out,
-    output logic [4:0]          drop_out
+    output logic [4:0]          drop_out,
+    output logic                idle_out
 );
 
     // Drain beat, LSB first: data[127:0], tile_x[5:0], tile_y[4:0], last,
@@ -234,6 +240,24 @@ module vgb_merge #(
             retire_out <= retire_in;
             tile_out   <= tile_in;
             drop_out   <= drop_in + 5'(st_drop[0]) + 5'(st_drop[1]);
+        end
+    end
+
+    // A partition's st_idle falls one cycle after it takes an event, so the
+    // spine flag is held for one more cycle to leave no gap between them.
+    logic spine_busy_q;
+    logic column_empty;
+
+    assign column_empty = ~head_valid & ~(|port_valid) & ~out_valid & ~(|ended)
+                        & ~spine_busy & ~spine_busy_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spine_busy_q <= 1'b1;
+            idle_out     <= 1'b0;
+        end else begin
+            spine_busy_q <= spine_busy;
+            idle_out     <= idle_in & column_empty & (&st_idle);
         end
     end
 

@@ -20,7 +20,8 @@ module vgb_merge_pack (
 
     // status toward the west end
     output logic                retire,
-    output logic                tile_sent
+    output logic                tile_sent,
+    output logic                idle
 );
 
     localparam int VOX_BITS  = 256 + 1 + 24;
@@ -60,11 +61,12 @@ module vgb_merge_pack (
     logic [VOX_BITS-1:0] pack_word;
     logic               take;
 
-    // End marks never reach the NPU. They only count windows.
-    assign in_ready   = beat_end | ~half_valid | pack_ready;
+    // An end mark arrives between tiles, with no half beat held, and goes
+    // out alone as one beat with TLAST and TUSER bit 15 set.
+    assign in_ready   = (~half_valid & ~beat_end) | pack_ready;
     assign take       = in_valid & in_ready;
-    assign pack_valid = in_valid & ~beat_end & half_valid;
-    assign pack_word  = {
+    assign pack_valid = in_valid & (half_valid | beat_end);
+    assign pack_word  = beat_end ? {window_number, 1'b1, 15'b0, 1'b1, 256'b0} : {
         window_number,
         5'b0,
         half_tile_y,
@@ -129,8 +131,10 @@ module vgb_merge_pack (
         if (!rst_n) begin
             tile_sent <= 1'b0;
         end else begin
-            tile_sent <= vox_tvalid_q & m_vox_tready & m_vox_tlast;
+            tile_sent <= vox_tvalid_q & m_vox_tready & m_vox_tlast & ~m_vox_tuser[15];
         end
     end
+
+    assign idle = ~half_valid & ~vox_tvalid_q;
 
 endmodule

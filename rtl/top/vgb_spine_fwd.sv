@@ -30,7 +30,10 @@ module vgb_spine_fwd #(
     output logic [1:0][1:0][3:0] ev_ft,
     output logic [1:0][1:0]     ev_pol,
     output logic [1:0][1:0][1:0] ev_cm,
-    input  logic [1:0]          ev_ready
+    input  logic [1:0]          ev_ready,
+
+    // a word is held in this stage
+    output logic                busy
 );
 
     localparam int LANE_BITS  = 44;
@@ -147,6 +150,7 @@ module vgb_spine_fwd #(
 
     assign out_valid = offer_east;
     assign out_word  = word;
+    assign busy      = word_valid;
 
     // ------------------------------------------------------------------------
     // Partition event ports

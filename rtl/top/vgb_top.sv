@@ -118,6 +118,7 @@ module vgb_top (
     logic [31:0] drop_count;
     logic [31:0] window_count;
     logic [31:0] tile_count;
+    logic        core_idle;
 
     vgb_csr u_csr (
         .csr_clk          (csr_clk),
@@ -149,6 +150,7 @@ module vgb_top (
         .cfg_busy         (cfg_busy),
         .cfg_taken        (cfg_taken),
         .core_ready       (core_ready),
+        .core_idle        (core_idle),
         .time_valid       (time_valid),
         .active_window    (active_window),
         .event_count      (event_count),
@@ -173,6 +175,7 @@ module vgb_top (
     logic [1:0]          dec_pol;
     logic [1:0][10:0]    dec_x;
     logic [1:0][10:0]    dec_y;
+    logic [3:0]          west_busy;
 
     vgb_evt_in u_evt_in (
         .clk              (core_clk),
@@ -188,6 +191,7 @@ module vgb_top (
         .dec_pol          (dec_pol),
         .dec_x            (dec_x),
         .dec_y            (dec_y),
+        .busy             (west_busy[0]),
         .time_valid       (time_valid),
         .event_count      (event_count),
         .time_word_count  (time_word_count),
@@ -243,6 +247,7 @@ module vgb_top (
         .out_ft         (timed_ft),
         .out_close      (timed_close),
         .out_tag        (timed_tag),
+        .busy           (west_busy[1]),
         .active_window  (active_window),
         .window_count   (window_count)
     );
@@ -287,6 +292,7 @@ module vgb_top (
         .out_ft         (grid_ft),
         .out_close      (grid_close),
         .out_tag        (grid_tag),
+        .busy           (west_busy[2]),
         .off_grid_count (off_grid_count)
     );
 
@@ -316,6 +322,7 @@ module vgb_top (
 
     // The west pipeline moves as one, on the registered ready of column 0.
     assign advance        = spine_ready[0];
+    assign west_busy[3]   = spine_valid[0];
     assign spine_ready[4] = 1'b0;
 
     // ========================================================================
@@ -353,6 +360,8 @@ module vgb_top (
     logic [4:0]             retire_chain;
     logic [4:0]             tile_chain;
     logic [4:0][4:0]        drop_chain;
+    logic [4:0]             idle_chain;
+    logic [3:0]             spine_busy;
 
     for (genvar c = 0; c < 4; c++) begin : g_column
 
@@ -378,7 +387,8 @@ module vgb_top (
             .ev_ft     (part_ev_ft[2*c+1:2*c]),
             .ev_pol    (part_ev_pol[2*c+1:2*c]),
             .ev_cm     (part_ev_cm[2*c+1:2*c]),
-            .ev_ready  (part_ev_ready[2*c+1:2*c])
+            .ev_ready  (part_ev_ready[2*c+1:2*c]),
+            .busy      (spine_busy[c])
         );
 
         vgb_merge #(
@@ -401,12 +411,16 @@ module vgb_top (
             .dr_last    (part_dr_last[2*c+1:2*c]),
             .dr_end     (part_dr_end[2*c+1:2*c]),
             .st_drop    (part_st_drop[2*c+1:2*c]),
+            .st_idle    (part_st_idle[2*c+1:2*c]),
+            .spine_busy (spine_busy[c]),
             .retire_in  (retire_chain[c+1]),
             .tile_in    (tile_chain[c+1]),
             .drop_in    (drop_chain[c+1]),
+            .idle_in    (idle_chain[c+1]),
             .retire_out (retire_chain[c]),
             .tile_out   (tile_chain[c]),
-            .drop_out   (drop_chain[c])
+            .drop_out   (drop_chain[c]),
+            .idle_out   (idle_chain[c])
         );
 
     end
@@ -692,23 +706,28 @@ module vgb_top (
         .m_vox_tlast  (m_vox_tlast),
         .m_vox_tuser  (m_vox_tuser),
         .retire       (retire_chain[4]),
-        .tile_sent    (tile_chain[4])
+        .tile_sent    (tile_chain[4]),
+        .idle         (idle_chain[4])
     );
 
     vgb_drain_count u_drain_count (
-        .clk        (core_clk),
-        .rst_n      (core_rst_q_n),
-        .drop_step  (drop_chain[0]),
-        .tile_step  (tile_chain[0]),
-        .drop_count (drop_count),
-        .tile_count (tile_count)
+        .clk          (core_clk),
+        .rst_n        (core_rst_q_n),
+        .drop_step    (drop_chain[0]),
+        .tile_step    (tile_chain[0]),
+        .drop_count   (drop_count),
+        .tile_count   (tile_count),
+        .core_ready   (core_ready),
+        .columns_idle (idle_chain[0]),
+        .west_busy    (west_busy),
+        .idle         (core_idle)
     );
 
     // the top's own four chains are stitched after synthesis
     assign scan_out[3:0] = 4'b0;
 
     // no consumer at this level: the top's scan inputs, the spine's east
-    // end, column 0's western input and the partitions' idle flags
+    // end and column 0's western input
     logic unused_top;
 
     assign unused_top = &{
@@ -716,8 +735,7 @@ module vgb_top (
         scan_in[3:0],
         spine_valid[4],
         spine_word[4],
-        merge_ready[0],
-        part_st_idle
+        merge_ready[0]
     };
 
 endmodule

@@ -47,6 +47,7 @@ module vgb_window (
     output logic [1:0]          out_tag,
 
     // status and counters
+    output logic                busy,
     output logic [13:0]         active_window,
     output logic [31:0]         window_count
 );
@@ -373,6 +374,8 @@ module vgb_window (
             out_valid <= m1_valid;
         end
     end
+
+    assign busy = m0_valid | m1_valid | out_valid;
 
     always_ff @(posedge clk) begin
         if (advance) begin
