@@ -109,9 +109,10 @@ set_output_delay -clock csr_clk_out -min 0   $csr_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Both resets clear their synchronizers, and together the csr_clk divider,
-# asynchronously. The bound of one core_clk period, the fastest clock behind
-# either reset, has an assertion reach every one of them within a cycle.
-# Release is retimed by the synchronizers, so removal is not checked.
+# Both resets clear their synchronizers, and together the synchronizer of the
+# csr_clk divider, asynchronously. The bound of one core_clk period, the
+# fastest clock behind either reset, has an assertion reach every one of them
+# within a cycle. Release is retimed by the synchronizers, so removal is not
+# checked.
 set_max_delay 714 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

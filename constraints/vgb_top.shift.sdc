@@ -111,9 +111,9 @@ set_output_delay {*}$csr_outside -min 0   $csr_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Both resets clear their synchronizers, and together the csr_clk divider,
-# asynchronously. The bound is the functional one (a core_clk period at
-# 1.4 GHz), since the wiring is the same in both modes. Release is retimed by
-# the synchronizers, so removal is not checked.
+# Both resets clear their synchronizers, and together the synchronizer of the
+# csr_clk divider, asynchronously. The bound is the functional one (a core_clk
+# period at 1.4 GHz), since the wiring is the same in both modes. Release is
+# retimed by the synchronizers, so removal is not checked.
 set_max_delay 714 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

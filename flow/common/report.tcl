@@ -29,13 +29,17 @@ proc vgb_report_timing {file {count 30}} {
 proc vgb_report_area {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set counts [dict create cells 0 buffers 0 taps 0 flops 0 macros 0 SLVT 0]
+    set counts [dict create cells 0 buffers 0 taps 0 flops 0 macros 0 SLVT 0 fill 0]
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[$master isBlock]} {
             dict incr counts macros
+            continue
+        }
+        if {[regexp {^(FILLER|DECAP)} $name] || [string match *SPACER* [$master getType]]} {
+            dict incr counts fill
             continue
         }
         if {[$master getType] eq "CORE_WELLTAP"} {

@@ -60,8 +60,8 @@ vgb_report_clocks $out/reports/cts_clock_tree.txt core_clk $corners
 # Repair at both corners
 # ===========================================================================
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent 30
+repair_timing -setup -setup_margin $top_setup_margin -skip_remap
+repair_timing -hold -hold_margin $top_hold_margin -setup_margin $top_setup_margin -max_buffer_percent 30
 
 vgb_pad_cells
 detailed_placement

@@ -35,9 +35,38 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing [expr {$top_m5_pitch / 2 - 0.120}] \
     -pitch $top_m5_pitch -offset 0.540
 add_pdn_stripe -grid top -layer M8 -width $top_strap_width -spacing $strap_spacing \
-    -pitch $top_strap_pitch -offset 2.000 -extend_to_boundary
+    -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $top_strap_width -spacing $strap_spacing \
     -pitch $top_strap_pitch -offset 2.000 -extend_to_boundary
+
+# The rows between the die edge and the partitions' halos, south and north,
+# are out of reach of the full straps, and so are the spine's outer rows. A
+# narrow strap of each net over the margins, and of the far net at each edge
+# of the spine, gives their M5 pieces stacks of their own. pdngen drops a
+# narrow strap that stands within about 2 um of a full one, which the full
+# straps' offset avoids.
+set core_box    [$block getCoreArea]
+set core_low    [expr {[$core_box yMin] / double($dbu)}]
+set core_high   [expr {[$core_box yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set part_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        break
+    }
+}
+set spine_low   [expr {$top_margin_y + $part_height}]
+set spine_high  [expr {$spine_low + $top_spine}]
+set edge_pitch  [expr {$top_edge_strap_width + $top_edge_strap_gap}]
+set south_vss   [expr {$core_low + 0.010 + $top_edge_strap_width / 2}]
+set north_vss   [expr {$core_high - 0.500}]
+set edge_straps [list VSS $south_vss VDD [expr {$south_vss + $edge_pitch}] \
+                      VSS $north_vss VDD [expr {$north_vss - $edge_pitch}] \
+                      VSS [expr {$spine_low + $top_halo_y + 0.280}] \
+                      VDD [expr {$spine_high - $top_halo_y - 1.500}]]
+foreach {net center} $edge_straps {
+    add_pdn_stripe -grid top -layer M8 -width $top_edge_strap_width -nets $net \
+        -pitch $top_strap_pitch -offset [expr {$center - $core_low}] -number_of_straps 1 -extend_to_boundary
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

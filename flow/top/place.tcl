@@ -83,6 +83,8 @@ hold_in_region port_gating [expr {$gating_x - $top_gating_reach * $dbu}] \
 set core [$block getCoreArea]
 hold_in_region csr_clock_source [$core xMin] [expr {[$core xMin] + $top_csr_clock_reach * $dbu}] \
     $top_csr_clock_cells
+set csr_low [expr {[$core xMin] + $top_csr_clock_reach * $dbu}]
+hold_in_region csr_logic $csr_low [expr {$csr_low + $top_csr_reach * $dbu}] $top_csr_cells
 
 # ===========================================================================
 # Global placement and scan chains
@@ -96,6 +98,24 @@ top_scan_stitch $top_scan_chains
 # ===========================================================================
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $vgb_port_buffer
+
+# Setup repair that rebuilds cones of logic tied m_vox_tready straight to
+# gates, around its port buffer. Sign-off wants a buffer at every switching
+# port, so the port buffers are kept as they are and the top's repairs
+# rebuild no cones (-skip_remap).
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $vgb_port_buffer} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
 repair_tie_fanout -separation 1.0 [lindex $vgb_tie_low 0]/[lindex $vgb_tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $vgb_tie_high 0]/[lindex $vgb_tie_high 1]
 repair_design
@@ -107,7 +127,7 @@ repair_design
 # 40 to 120 ps after the first placement, so setup is repaired before
 # legalization.
 set_opt_config -area_per_period $top_area_per_period -effort $top_repair_effort -close_reachable 1
-repair_timing -setup
+repair_timing -setup -skip_remap
 
 # ===========================================================================
 # Legalization

@@ -51,8 +51,8 @@ vgb_corner_slacks $slack_file grt $corners
 # ===========================================================================
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent 30
+repair_timing -setup -setup_margin $top_setup_margin -skip_remap
+repair_timing -hold -hold_margin $top_hold_margin -setup_margin $top_setup_margin -max_buffer_percent 30
 vgb_pad_cells
 detailed_placement
 global_route -end_incremental
@@ -103,6 +103,23 @@ foreach call {1 2 3} {
     }
     set violations $left
 }
+
+# Pin access can leave a trunk net on M4 or M5 away from its pins, which the
+# manufacturability rules forbid. Such nets are routed again, each time with
+# another seed.
+set trunk_reach [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach seed {17 31 47} {
+    set nets [vgb_trunk_off_layer core_clk {M6 M7} $trunk_reach]
+    if {![llength $nets]} break
+    puts "trunk rework, seed $seed: [join [lmap net $nets {$net getName}] {, }]"
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/reports/route_drc_trunk.rpt -droute_end_iter 64 -or_seed $seed -verbose 1
+}
+puts "trunk nets off M6 and M7: [llength [vgb_trunk_off_layer core_clk {M6 M7} $trunk_reach]]"
 write_db $out/route/detailed.odb
 
 # ===========================================================================

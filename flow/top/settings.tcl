@@ -50,7 +50,14 @@ set top_clock_layers  M6-M7
 set top_m5_pitch      2.160
 set top_strap_width   1.600
 set top_strap_pitch   10.800
+set top_strap_offset  4.000
 set top_stacks        4
+
+# Each margin row strip gets a VDD and a VSS strap of its own on M8. Below
+# half a micron the pair may stand close together, while a full strap needs
+# 1 um of clearance.
+set top_edge_strap_width 0.480
+set top_edge_strap_gap   0.200
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -66,6 +73,12 @@ set top_gating_reach  10.0
 # west end.
 set top_csr_clock_cells {u_clk_rst.csr_phase* u_clk_rst.u_csr_gate.*}
 set top_csr_clock_reach 12.0
+
+# The AXI4-Lite slave, and the width of its place east of the csr_clk
+# source. Left free, the placer spread it 100 um into the spine, 250 um of
+# wire from the south-west pins.
+set top_csr_cells {u_csr.*}
+set top_csr_reach 40.0
 
 # The spine has room to spare, so setup repair may trade more area for time,
 # and closes every end within reach at high effort.

@@ -142,9 +142,26 @@ $(TOP_FINAL)/vgb_top.png: $(TOP_FINAL)/vgb_top.def flow/common/picture.tcl
 
 # placed utilization
 .PHONY: util-top
-util-top: $(TOP_BUILD)/4_place.odb
+util-top: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/4_place.odb
 	@mkdir -p $(TOP_BUILD)/reports
-	set -o pipefail; $(call check_layout,scripts/utilization.tcl,$<) | tee $(TOP_BUILD)/reports/utilization.txt
+	set -o pipefail; { echo "starting, $(word 1,$^)"; $(call check_layout,scripts/utilization.tcl,$(word 1,$^)); \
+	    echo "placed, $(word 2,$^)"; $(call check_layout,scripts/utilization.tcl,$(word 2,$^)); } \
+	    | tee $(TOP_BUILD)/reports/utilization.txt
+
+# reach of the power grid from every free row, and a grid whose south margin
+# stacks are taken out, which must fail
+.PHONY: grid-reach-top grid-reach-bad
+grid-reach-top: $(TOP_BUILD)/3_pdn.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	set -o pipefail; $(call check_layout,scripts/grid_reach.tcl,$<) | tee $(TOP_BUILD)/reports/grid_reach.txt
+
+grid-reach-bad: $(TOP_BUILD)/3_pdn.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	@if $(call check_layout,tests/cases/grid_reach_south_cut.tcl,$<) > $(TOP_BUILD)/logs/grid_reach_bad.log 2>&1; then \
+	    echo "grid reach check passed a grid without south margin stacks"; exit 1; \
+	fi
+	@grep -E "^south +VDD .*MISS" $(TOP_BUILD)/logs/grid_reach_bad.log
+	@echo "grid-reach-bad: the check failed as it must"
 
 # manufacturability rules report, clock trunks on M6 and M7
 dfm-top: $(TOP_FINAL)/vgb_top.odb
