@@ -171,6 +171,7 @@ module reset_check_tb;
   int     tail_cycles;
   bit     x_inputs;
   string  label;
+  string  order;
 
   int     cycle;
   int     csr_release_cycle = -1;
@@ -337,6 +338,18 @@ module reset_check_tb;
   // Reset sequence
   // ==========================================================================
 
+  task automatic release_csr();
+    csr_rst_n = 1'b1;
+    drive_csr(1'b0);
+    csr_release_cycle = cycle;
+  endtask
+
+  task automatic release_core();
+    core_rst_n = 1'b1;
+    drive_stream(1'b0);
+    core_release_cycle = cycle;
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.714;
@@ -351,6 +364,8 @@ module reset_check_tb;
     if (!$value$plusargs("label=%s", label))
       label = "reset";
     x_inputs = $test$plusargs("x_inputs");
+    if (!$value$plusargs("order=%s", order))
+      order = "csr_first";
 
     foreach (last_unknown[index]) begin
       last_unknown[index] = -1;
@@ -374,17 +389,28 @@ module reset_check_tb;
       end
     end
 
-    // release csr_rst_n, then core_rst_n
+    // release in the order of the run, or one reset alone
     cycles(hold_cycles);
-    csr_rst_n = 1'b1;
-    drive_csr(1'b0);
-    csr_release_cycle = cycle;
-
-    cycles(gap_cycles);
-    core_rst_n = 1'b1;
-    drive_stream(1'b0);
-    core_release_cycle = cycle;
-    window_cycle = core_release_cycle + sweep_cycles;
+    case (order)
+      "csr_first": begin
+        release_csr();
+        cycles(gap_cycles);
+        release_core();
+      end
+      "core_first": begin
+        release_core();
+        cycles(gap_cycles);
+        release_csr();
+      end
+      "csr_only":  release_csr();
+      "core_only": release_core();
+      default: begin
+        fail($sformatf("unknown release order %s", order));
+        release_core();
+      end
+    endcase
+    window_cycle = (csr_release_cycle > core_release_cycle ? csr_release_cycle : core_release_cycle)
+                   + sweep_cycles;
 
     cycles(sweep_cycles + tail_cycles);
     done = 1;
@@ -406,9 +432,10 @@ module reset_check_tb;
 
   task automatic report();
     int latest = 0;
+    int first_release;
 
-    $display("RELEASE csr_rst_n cycle %0d, core_rst_n cycle %0d, checked from cycle %0d to %0d",
-             csr_release_cycle, core_release_cycle, window_cycle, cycle);
+    $display("RELEASE %s: csr_rst_n cycle %0d, core_rst_n cycle %0d (-1: held), checked from cycle %0d to %0d",
+             order, csr_release_cycle, core_release_cycle, window_cycle, cycle);
     $display("%s%s%s%s%s%s", column("OUTPUT", 15), column("KIND", 9), column("KNOWN", 7),
              column("FROM_CORE", 11), column("FIRST_1", 9), "FINAL");
     for (int index = 0; index < SIGNALS; index++) begin
@@ -420,20 +447,35 @@ module reset_check_tb;
       $display("%s%s%s%s%s%0h", column(signal_name(index), 15),
                column(index < CONTROLS ? "control" : "info", 9),
                column(never ? "never" : $sformatf("%0d", known), 7),
-               column(never ? "-" : $sformatf("%0d", known - core_release_cycle), 11),
+               column(never || core_release_cycle < 0 ? "-" : $sformatf("%0d", known - core_release_cycle), 11),
                column(first_high[index] < 0 ? "-" : $sformatf("%0d", first_high[index]), 9),
                signal_value(index));
     end
 
-    if (first_high[EVT_TREADY] < 0)
+    if (core_release_cycle >= 0 && first_high[EVT_TREADY] < 0)
       fail("s_evt_tready never rose, so the core did not leave reset");
+    if (core_release_cycle < 0 && first_high[EVT_TREADY] >= 0)
+      fail("s_evt_tready rose with core_rst_n held");
+    if (csr_release_cycle < 0)
+      for (int index = 0; index < CONTROLS; index++)
+        if (is_ready_valid(index) && !is_core_handshake(index) && first_high[index] >= 0)
+          fail($sformatf("%s rose with csr_rst_n held", signal_name(index)));
+
+    // the divider leaves reset on the fourth core_clk edge after the first
+    // release
+    first_release = csr_release_cycle < 0 ? core_release_cycle
+                  : core_release_cycle < 0 ? csr_release_cycle
+                  : csr_release_cycle < core_release_cycle ? csr_release_cycle : core_release_cycle;
+    if (first_high[CSR_CLK_OUT] != first_release + 4)
+      fail($sformatf("csr_clk_out first high in cycle %0d, expected %0d", first_high[CSR_CLK_OUT],
+                     first_release + 4));
     if (csr_clk_pulses < (cycle - window_cycle) / 2 - 1)
       fail($sformatf("csr_clk_out gave %0d pulses in %0d cycles", csr_clk_pulses,
                      cycle - window_cycle));
 
     if (errors == 0)
-      $display("RESET_CHECK PASS %s: inputs %s in reset, controls known from cycle %0d (core release %0d), s_evt_tready high from %0d, %0d csr_clk_out pulses",
-               label, x_inputs ? "x" : "0", latest, core_release_cycle,
+      $display("RESET_CHECK PASS %s: %s, inputs %s in reset, controls known from cycle %0d (core release %0d), s_evt_tready high from %0d, %0d csr_clk_out pulses",
+               label, order, x_inputs ? "x" : "0", latest, core_release_cycle,
                first_high[EVT_TREADY], csr_clk_pulses);
     else begin
       $display("RESET_CHECK FAIL %s: errors %0d", label, errors);
