@@ -188,9 +188,11 @@ signoff-part: final-part views-part
 # floorplan and scan check, and a case that it must reject
 # placed utilization, and its rejection of a limit below the measured figure
 .PHONY: util-part util-part-bad
-util-part: $(PART_BUILD)/4_place.odb
+util-part: $(PART_BUILD)/2_floorplan.odb $(PART_BUILD)/4_place.odb
 	@mkdir -p $(PART_BUILD)/reports
-	set -o pipefail; $(call check_layout,scripts/utilization.tcl,$<) | tee $(PART_BUILD)/reports/utilization.txt
+	set -o pipefail; { echo "starting, $(word 1,$^)"; $(call check_layout,scripts/utilization.tcl,$(word 1,$^)); \
+	    echo "placed, $(word 2,$^)"; $(call check_layout,scripts/utilization.tcl,$(word 2,$^)); } \
+	    | tee $(PART_BUILD)/reports/utilization.txt
 
 util-part-bad: $(PART_BUILD)/4_place.odb
 	@mkdir -p $(PART_BUILD)/logs
@@ -249,3 +251,12 @@ check-slvt-bad:
 pictures: $(PART_BUILD)/final/vgb_part.png $(BUILD)/vgb_top/final/vgb_top.png
 	cp $(PART_BUILD)/final/vgb_part.png doc/images/vgb_part.png
 	cp $(BUILD)/vgb_top/final/vgb_top.png doc/images/vgb_top.png
+
+# both levels rebuilt and signed off in order, then every project check
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
+# hand-off views and LANES trials, which read the variables above
+-include tools/handoff.mk
+-include tools/lanes.mk
