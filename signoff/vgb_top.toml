@@ -5,6 +5,10 @@
 include = "signoff/vgb_top.limits.toml"
 design  = "designs/vgb_top.json"
 
+# The mutant analysis that sets aside register-file and clock-gate changes
+# did not finish on the flat block within the standard time-outs.
+patience = 4
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -72,15 +76,12 @@ from   = ["csr_rst_n"]
 to     = ["u_clk_rst.u_csr_rst_sync.meta", "u_clk_rst.u_csr_rst_sync.q"]
 reason = "two-stage reset synchronizer that asserts at once and releases on csr_clk"
 
-# The divider flop is cleared only while both resets are asserted, and its
-# release is not retimed. A late release can only start csr_clk one core_clk
-# cycle later, which is the other phase of the same clock; the clock gate
-# latches the divider's output, so csr_clk has no runt pulse.
+# The divider's synchronizer is cleared only while both resets are asserted.
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["core_rst_n", "csr_rst_n"]
-to     = ["u_clk_rst.csr_phase"]
-reason = "divider flop, cleared while both resets are asserted; either phase after release is a valid csr_clk"
+to     = ["u_clk_rst.u_divider_rst_sync.meta", "u_clk_rst.u_divider_rst_sync.q"]
+reason = "two-stage reset synchronizer of the csr_clk divider that releases on core_clk"
 
 # ============================================================================
 # Structure
