@@ -6,7 +6,7 @@
 
 SYNTH       ?= gatesyn
 ROUTER      ?= laypnr
-THREADS     ?= 4
+THREADS     ?= 8
 SDC_HELPERS ?= /opt/signoff
 
 # ---------------------------------------------------------------------------

@@ -76,8 +76,9 @@ endef
 # ---------------------------------------------------------------------------
 # RTL and routed netlists
 # ---------------------------------------------------------------------------
-# Each level runs twice: inputs held at 0, and the stream and AXI4-Lite
-# inputs unknown while their reset is asserted.
+# Each level runs with inputs held at 0, and then with the stream and
+# AXI4-Lite inputs unknown while their reset is asserted in both release
+# orders and with each reset released alone.
 RESET_RTL_FILES = $(RESET_TB) $(RESET_RTL) $(RESET_REGFILE) $(RESET_ICG)
 RESET_NET_FILES = $(RESET_TB) $(RESET_TOP_NET) $(RESET_PART_NET) $(RESET_REGFILE)
 RESET_NET_OPTS  = +define+RESET_CHECK_NETLIST -nospecify $(addprefix -v ,$(RESET_CELLS))
@@ -88,11 +89,17 @@ reset-check-rtl:
 	@test -n "$(RESET_RTL)" || { echo "FAIL reset-check: no RTL list from designs/vgb_top.json"; exit 1; }
 	$(call reset_run,rtl-zero,$(RESET_RTL_FILES),,)
 	$(call reset_run,rtl-x,$(RESET_RTL_FILES),,+x_inputs)
+	$(call reset_run,rtl-core-first,$(RESET_RTL_FILES),,+x_inputs +order=core_first)
+	$(call reset_run,rtl-csr-only,$(RESET_RTL_FILES),,+x_inputs +order=csr_only)
+	$(call reset_run,rtl-core-only,$(RESET_RTL_FILES),,+x_inputs +order=core_only)
 
 reset-check-netlist: $(RESET_OUT)/cells/asap7_L.v $(RESET_OUT)/cells/asap7_SL.v
 	@test -n "$(RESET_KIT_FILES)" || { echo "FAIL reset-check: no cell models in $(RESET_KIT)"; exit 1; }
 	$(call reset_run,netlist-zero,$(RESET_NET_FILES),$(RESET_NET_OPTS),)
 	$(call reset_run,netlist-x,$(RESET_NET_FILES),$(RESET_NET_OPTS),+x_inputs)
+	$(call reset_run,netlist-core-first,$(RESET_NET_FILES),$(RESET_NET_OPTS),+x_inputs +order=core_first)
+	$(call reset_run,netlist-csr-only,$(RESET_NET_FILES),$(RESET_NET_OPTS),+x_inputs +order=csr_only)
+	$(call reset_run,netlist-core-only,$(RESET_NET_FILES),$(RESET_NET_OPTS),+x_inputs +order=core_only)
 
 # ---------------------------------------------------------------------------
 # Broken inputs
@@ -101,9 +108,11 @@ reset-check-netlist: $(RESET_OUT)/cells/asap7_L.v $(RESET_OUT)/cells/asap7_SL.v
 # deleted, so s_csr_bvalid stays unknown once csr_rst_n is released.
 # rtl-gating-bad: a copy of vgb_clk_rst.sv drives s_evt_tready without the
 # reset gating, so it is unknown, not low, when the resets fall.
-# netlist-reset-bad: the asynchronous reset of the csr_clk divider flop in a
-# copy of the top's netlist is tied high, so csr_clk and csr_clk_out never
-# become known.
+# netlist-reset-bad: the last stage of the csr_clk divider's reset
+# synchronizer in a copy of the top's netlist loses its reset and takes a
+# constant 1, so the divider flop is never cleared and csr_clk and
+# csr_clk_out never become known.
+# rtl-order-bad: the csr_bvalid_q copy above, released core first.
 RESET_BAD_CSR    = $(RESET_OUT)/rtl-reset-bad/vgb_csr.sv
 RESET_BAD_GATING = $(RESET_OUT)/rtl-gating-bad/vgb_clk_rst.sv
 RESET_BAD_NET    = $(RESET_OUT)/netlist-reset-bad/vgb_top.v
@@ -111,7 +120,7 @@ RESET_BAD_NET    = $(RESET_OUT)/netlist-reset-bad/vgb_top.v
 # $(call reset_edit,ORIGINAL,COPY,CHANGED DIFF LINES)
 define reset_edit
 	@test $$(diff $(1) $(2) | grep -c '^[<>]') -eq $(3) \
-	    || { echo "FAIL reset-check-bad: the edit of $(1) did not change exactly one line"; exit 1; }
+	    || { echo "FAIL reset-check-bad: the edit of $(1) did not change the expected lines"; exit 1; }
 endef
 
 reset-check-bad: $(RESET_OUT)/cells/asap7_L.v $(RESET_OUT)/cells/asap7_SL.v
@@ -123,9 +132,10 @@ reset-check-bad: $(RESET_OUT)/cells/asap7_L.v $(RESET_OUT)/cells/asap7_SL.v
 	@sed 's/\(assign s_evt_tready *= evt_tready_q\) & core_port_enable;/\1;/' \
 	    rtl/top/vgb_clk_rst.sv > $(RESET_BAD_GATING)
 	$(call reset_edit,rtl/top/vgb_clk_rst.sv,$(RESET_BAD_GATING),2)
-	@sed '/\\u_clk_rst\.csr_phase\$$_DFF_[A-Z0-9]*_  (/,/;/s/\.RESETN([^)]*)/.RESETN(1'"'"'b1)/' \
+	@sed '/\\u_clk_rst\.u_divider_rst_sync\.q\$$_DFF_[A-Z0-9]*_  (/,/;/{s/\.RESETN([^)]*)/.RESETN(1'"'"'b1)/;s/\.D([^)]*)/.D(1'"'"'b1)/}' \
 	    $(RESET_TOP_NET) > $(RESET_BAD_NET)
-	$(call reset_edit,$(RESET_TOP_NET),$(RESET_BAD_NET),2)
+	$(call reset_edit,$(RESET_TOP_NET),$(RESET_BAD_NET),4)
 	$(call reset_run,rtl-reset-bad,$(RESET_TB) $(patsubst rtl/top/vgb_csr.sv,$(RESET_BAD_CSR),$(RESET_RTL)) $(RESET_REGFILE) $(RESET_ICG),,,s_csr_bvalid unknown after reset)
 	$(call reset_run,rtl-gating-bad,$(RESET_TB) $(patsubst rtl/top/vgb_clk_rst.sv,$(RESET_BAD_GATING),$(RESET_RTL)) $(RESET_REGFILE) $(RESET_ICG),,,s_evt_tready is x after the resets fell)
+	$(call reset_run,rtl-order-bad,$(RESET_TB) $(patsubst rtl/top/vgb_csr.sv,$(RESET_BAD_CSR),$(RESET_RTL)) $(RESET_REGFILE) $(RESET_ICG),,+x_inputs +order=core_first,s_csr_bvalid unknown after reset)
 	$(call reset_run,netlist-reset-bad,$(RESET_TB) $(RESET_BAD_NET) $(RESET_PART_NET) $(RESET_REGFILE),$(RESET_NET_OPTS),,csr_clk_out unknown after reset)
