@@ -35,6 +35,15 @@ R09   vgb_top  sign-off     +31.0        0.0       +10.4    n/a        0       n
 R09   flat     both modes   +1.3         0.0       +5.3     n/a        n/a     n/a
 R10   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5,977
 R10   vgb_top  whole run    +18.7        0.0       +5.5     n/a        0       5,160
+R11   vgb_part synthesis    n/a          n/a       n/a      n/a        n/a     34,175 cells
+R12   vgb_part routed, j+4  +14.1        0.0       +9.7     n/a        9       n/a
+R12   vgb_part sign-off j+4 +21.8        0.0       +9.6     n/a        n/a     n/a
+R12   vgb_top  ir trial     n/a          n/a       n/a      n/a        n/a     n/a
+R13   vgb_part routed       +1.3         0.0       +10.2    n/a        0       5,977
+R13   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5,977
+R13   vgb_top  routed       +12.8        0.0       +9.9     n/a        0       5,143
+R13   vgb_top  whole run    +14.6        0.0       +5.8     n/a        0       5,165
+R13   flat     both modes   +1.3         0.0       +6.7     n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -53,3 +62,6 @@ Records
 - R08 Flat timing, clock tree, scan shift and reset checks (r08_cross_level_checks.rst)
 - R09 Designed clock trunk of the top (r09_top_trunk.rst)
 - R10 Whole sign-off runs of both levels (r10_whole_signoff.rst)
+- R11 Partition at LANES = 1, 2 and 4 (r11_lanes.rst)
+- R12 Drain placement, top grid and the top's slack gap (r12_closure_fixes.rst)
+- R13 Both levels rebuilt from the changed RTL (r13_closing_runs.rst)

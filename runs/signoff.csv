@@ -8,23 +8,23 @@ vgb_part,excepted_endpoints,0
 vgb_part,exceptions,4
 vgb_part,hold_slack_ns,0.009879
 vgb_part,period_ns,0.714
-vgb_part,power_mw,23.1063
+vgb_part,power_mw,55.1056
 vgb_part,setup_slack_ns,0.000767
 vgb_part,synth_cells,34159
 vgb_part,timed_endpoints,35490
 vgb_part,wire_length_um,268156
 vgb_top,bench_drain_cycles_per_tile,63
 vgb_top,bench_events_per_kcycle,1996
-vgb_top,cell_area_um2,5159.8
+vgb_top,cell_area_um2,5164.7
 vgb_top,core_area_um2,177055
 vgb_top,die_area_um2,177634
-vgb_top,excepted_endpoints,28
+vgb_top,excepted_endpoints,32
 vgb_top,exceptions,8
-vgb_top,hold_slack_ns,0.005456
+vgb_top,hold_slack_ns,0.005808
 vgb_top,max_delays_ns,0.714
 vgb_top,period_ns,0.714
-vgb_top,power_mw,18.877
-vgb_top,setup_slack_ns,0.01868
+vgb_top,power_mw,18.88
+vgb_top,setup_slack_ns,0.014588
 vgb_top,synth_cells,25715
 vgb_top,timed_endpoints,29740
-vgb_top,wire_length_um,328946
+vgb_top,wire_length_um,321886
