@@ -246,6 +246,26 @@ check-slvt-bad:
 	fi
 	@echo "SLVT share check rejects the SLVT-heavy case, as it must"
 
+# Supply feed points of the top's sign-off configuration, generated from the
+# routed top (top-sources); the check regenerates them and compares, and must
+# reject the feed points of another layout.
+.PHONY: top-sources check-top-sources check-top-sources-bad
+top-sources:
+	python3 scripts/supply_sources.py $(BUILD)/vgb_top/final/vgb_top.def signoff/vgb_top.sources.toml
+
+check-top-sources:
+	python3 scripts/supply_sources.py $(BUILD)/vgb_top/final/vgb_top.def $(BUILD)/vgb_top.sources.toml
+	@cmp -s $(BUILD)/vgb_top.sources.toml signoff/vgb_top.sources.toml || \
+	    { echo "signoff/vgb_top.sources.toml does not match the routed top; run make top-sources"; exit 1; }
+	@echo "supply feed points match the routed top"
+
+check-top-sources-bad:
+	@python3 scripts/supply_sources.py tests/cases/sources_moved.def $(BUILD)/sources_moved.toml
+	@if cmp -s $(BUILD)/sources_moved.toml signoff/vgb_top.sources.toml; then \
+	    echo "feed point check passed the straps of another layout"; exit 1; \
+	fi
+	@echo "feed point check rejects the straps of another layout, as it must"
+
 # layout pictures for the documents, from the routed levels
 .PHONY: pictures
 pictures: $(PART_BUILD)/final/vgb_part.png $(BUILD)/vgb_top/final/vgb_top.png

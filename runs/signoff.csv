@@ -23,8 +23,8 @@ vgb_top,exceptions,8
 vgb_top,hold_slack_ns,0.005808
 vgb_top,max_delays_ns,0.714
 vgb_top,period_ns,0.714
-vgb_top,power_mw,18.88
+vgb_top,power_mw,459.725
 vgb_top,setup_slack_ns,0.014588
-vgb_top,synth_cells,25715
-vgb_top,timed_endpoints,29740
+vgb_top,synth_cells,25937
+vgb_top,timed_endpoints,29818
 vgb_top,wire_length_um,321886

@@ -50,7 +50,7 @@ step top_early     "top_place"   ""            signoff run signoff/vgb_top.toml 
 step top_placed    "top_place"   ""            tclsh scripts/slack_gate.tcl vgb_top placed build/vgb_top/reports/place_timing.txt
 step top_routed    "top_route"   ""            tclsh scripts/slack_gate.tcl vgb_top routed build/vgb_top/reports/final_slack.txt
 step top_equiv     "top_route"   ""            make eq-top
-step slvt          "top_route"   ""            make check-slvt check-slvt-bad
+step slvt          "top_route"   ""            make check-slvt check-slvt-bad check-top-sources check-top-sources-bad
 step scan_shift    "top_route"   ""            make scan-shift-part scan-shift-top scan-shift-bad
 step reset_netlist "top_route"   ""            make reset-check-netlist reset-check-bad
 step flat_timing   "top_route"   ""            make flat-timing flat-timing-bad

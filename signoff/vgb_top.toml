@@ -2,7 +2,9 @@
 # vgb_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/vgb_top.limits.toml"
+# The supply feed points are generated from the routed layout (make
+# top-sources): the chip's grid joins each M9 strap along its length.
+include = ["signoff/vgb_top.limits.toml", "signoff/vgb_top.sources.toml"]
 design  = "designs/vgb_top.json"
 
 # The mutant analysis that sets aside register-file and clock-gate changes
