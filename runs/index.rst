@@ -52,16 +52,23 @@ the macro edges, with no edge over its real track count.
 Records
 =======
 
-- R01 First full-size synthesis of both levels (r01_first_synthesis.rst)
-- R02 First placement of both levels (r02_first_placement.rst)
-- R03 Testbench, coverage and mutants (r03_testbench.rst)
-- R04 Partition clock tree, routing and views (r04_partition_route.rst)
-- R05 Top clock trunk, routing and GDS (r05_top_route.rst)
-- R06 First whole sign-off run of the partition (r06_partition_signoff.rst)
-- R07 Top port budgets in both modes (r07_top_port_budgets.rst)
-- R08 Flat timing, clock tree, scan shift and reset checks (r08_cross_level_checks.rst)
-- R09 Designed clock trunk of the top (r09_top_trunk.rst)
-- R10 Whole sign-off runs of both levels (r10_whole_signoff.rst)
-- R11 Partition at LANES = 1, 2 and 4 (r11_lanes.rst)
-- R12 Drain placement, top grid and the top's slack gap (r12_closure_fixes.rst)
-- R13 Both levels rebuilt from the changed RTL (r13_closing_runs.rst)
+Each record is the file of this folder whose name begins with its run
+number.
+
+- R01 First full-size synthesis of both levels
+- R02 First placement of both levels
+- R03 Testbench, coverage and mutants
+- R04 Partition clock tree, routing and views
+- R05 Top clock trunk, routing and GDS
+- R06 First whole sign-off run of the partition
+- R07 Top port budgets in both modes
+- R08 Flat timing, clock tree, scan shift and reset checks
+- R09 Designed clock trunk of the top
+- R10 Whole sign-off runs of both levels
+- R11 Partition at LANES = 1, 2 and 4
+- R12 Drain placement, top grid and the top's slack gap
+- R13 Both levels rebuilt from the changed RTL
+- R14 ``make signoff`` attempts cut short
+- R15 One ``make signoff`` from a clean checkout
+- R16 Release 1.0 runs
+- R17 Supply feed of the top after R15
