@@ -30,21 +30,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 
 set strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+set m8_spacing    [expr {$top_m8_pitch / 2 - $top_strap_width}]
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing [expr {$top_m5_pitch / 2 - 0.120}] \
     -pitch $top_m5_pitch -offset 0.540
-add_pdn_stripe -grid top -layer M8 -width $top_strap_width -spacing $strap_spacing \
-    -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $top_strap_width -spacing $strap_spacing \
     -pitch $top_strap_pitch -offset 2.000 -extend_to_boundary
 
 # The rows between the die edge and the partitions' halos, south and north,
 # are out of reach of the full straps, and so are the spine's outer rows. A
 # narrow strap of each net over the margins, and of the far net at each edge
-# of the spine, gives their M5 pieces stacks of their own. pdngen drops a
-# narrow strap that stands within about 2 um of a full one, which the full
-# straps' offset avoids.
+# of the spine, gives their M5 pieces stacks of their own where no full
+# strap stands.
 set core_box    [$block getCoreArea]
 set core_low    [expr {[$core_box yMin] / double($dbu)}]
 set core_high   [expr {[$core_box yMax] / double($dbu)}]
@@ -63,7 +61,33 @@ set edge_straps [list VSS $south_vss VDD [expr {$south_vss + $edge_pitch}] \
                       VSS $north_vss VDD [expr {$north_vss - $edge_pitch}] \
                       VSS [expr {$spine_low + $top_halo_y + 0.280}] \
                       VDD [expr {$spine_high - $top_halo_y - 1.500}]]
+# Full M8 straps in pairs from the offset up to 1 um (the wide straps'
+# spacing) short of the north margin straps. A narrow strap that would stand
+# closer to a full strap than that is left out: the full strap there serves
+# the same rows.
+set north_limit [expr {$north_vss - $edge_pitch - ($top_edge_strap_width + $top_strap_width) / 2 - 1.0}]
+set first_pair  [expr {$core_low + $top_strap_offset}]
+set m8_pairs    [expr {int(floor(($north_limit - $first_pair - $top_m8_pitch / 2) / $top_m8_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M8 -width $top_strap_width -spacing $m8_spacing \
+    -pitch $top_m8_pitch -offset $top_strap_offset -number_of_straps $m8_pairs -extend_to_boundary
+set full_centers {}
+for {set i 0} {$i < 2 * $m8_pairs} {incr i} {
+    lappend full_centers [expr {$first_pair + $i * $top_m8_pitch / 2}]
+}
+puts [format "M8: %d strap pairs, centres %.3f to %.3f um" $m8_pairs [lindex $full_centers 0] [lindex $full_centers end]]
+set kept_edges {}
 foreach {net center} $edge_straps {
+    set gap 1e9
+    foreach full $full_centers {
+        set gap [expr {min($gap, abs($center - $full) - ($top_strap_width + $top_edge_strap_width) / 2)}]
+    }
+    if {$gap < 1.0} {
+        puts [format "edge strap %s at %.3f um left out: %.3f um from a full strap" $net $center $gap]
+        continue
+    }
+    lappend kept_edges $net $center
+}
+foreach {net center} $kept_edges {
     add_pdn_stripe -grid top -layer M8 -width $top_edge_strap_width -nets $net \
         -pitch $top_strap_pitch -offset [expr {$center - $core_low}] -number_of_straps 1 -extend_to_boundary
 }
@@ -132,7 +156,7 @@ proc m5_shapes {net} {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia] && [$sbox getTechLayer] eq $m5} {
-                lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $::top_own_stacks]
             }
         }
     }
@@ -145,7 +169,7 @@ proc m5_shapes {net} {
                 if {[$geometry getTechLayer] ne $m5} continue
                 set rect [$geometry getBox]
                 $transform apply $rect
-                lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $::top_stacks]
             }
         }
     }
@@ -165,10 +189,10 @@ proc m8_shapes {net} {
     return $shapes
 }
 
-# Up to top_stacks stacks a crossing, on M6 tracks two apart so that the V6
+# Up to the shape's number of stacks a crossing, on M6 tracks two apart so that the V6
 # and V7 cuts keep their spacing.
 proc add_stacks {net_name} {
-    global block dbu top_stacks m6 m7 via56 via67 via78 m6_tracks m7_tracks m6_half m6_end
+    global block dbu m6 m7 via56 via67 via78 m6_tracks m7_tracks m6_half m6_end
     global m7_half min_length
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -176,7 +200,7 @@ proc add_stacks {net_name} {
     set count 0
     set m8_list [m8_shapes $net]
     foreach strap [m5_shapes $net] {
-        lassign $strap sx0 sy0 sx1 sy1
+        lassign $strap sx0 sy0 sx1 sy1 limit
         set x5 [expr {($sx0 + $sx1) / 2}]
         set x7 [nearest_free_track $m7_tracks $x5]
         foreach bar $m8_list {
@@ -188,7 +212,7 @@ proc add_stacks {net_name} {
             set placed 0
             foreach track [free_tracks $m6_tracks $low $high] {
                 lassign $track index y6
-                if {($index - $::top_kept_phase) % 2 == 0 || $placed >= $top_stacks} continue
+                if {($index - $::top_kept_phase) % 2 == 0 || $placed >= $limit} continue
                 set left  [expr {min($x5, $x7) - $m6_end}]
                 set right [expr {max($x5, $x7) + $m6_end}]
                 if {$right - $left < $min_length} {

@@ -125,21 +125,26 @@ write_db $out/route/detailed.odb
 # ===========================================================================
 # Routed repair
 # ===========================================================================
-# Only when extraction shows a miss, since each round reroutes.
+# Only when extraction shows a setup miss or hold below the routed margin,
+# since each round reroutes. The margin covers the difference between this
+# session, where the port budgets take one reference register for both
+# corners, and the sign-off command, which takes it at each corner: on the
+# m_vox_tready paths at FF that difference was 5 to 7 ps (run R18).
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 vgb_corner_slacks $slack_file detailed $corners
 set routed_misses 0
 foreach corner $corners {
-    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < $top_routed_hold_margin} {
         set routed_misses 1
     }
 }
+puts "routed repair: [expr {$routed_misses ? {run} : {not needed}}]"
 if {$routed_misses} {
     repair_routed_timing \
         -rounds       1 \
         -skip_layers \
         -setup_margin 0 \
-        -hold_margin  5 \
+        -hold_margin  $top_routed_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] \
         -design_args  {-slew_margin 10 -cap_margin 10} \
         -route_args   {-droute_end_iter 64}

@@ -50,8 +50,22 @@ set top_clock_layers  M6-M7
 set top_m5_pitch      2.160
 set top_strap_width   1.600
 set top_strap_pitch   10.800
-set top_strap_offset  4.000
-set top_stacks        4
+# M8 carries no signals, so its straps stand at half the M9 pitch: VDD and
+# VSS alternate every 2.7 um with the 1.1 um that wide straps need between
+# them. A partition draws its current at the middle and at the ends of each
+# M5 supply pin; at this pitch and offset every such point of either row has
+# stacks of both nets within 2 um along the pin (static IR drop, run R18).
+# The full straps end 1 um short of the margin straps at both die edges.
+set top_m8_pitch      5.400
+set top_strap_offset  3.510
+# Stacks a crossing of an M8 strap with a partition's M5 supply pin: every
+# other free M6 track under the strap, which is ten on a 1.6 um strap. The
+# top's own M5 straps carry little current and get two a crossing, which at
+# the M8 pitch above is as many as the four of the earlier grid at twice
+# the pitch, so that M6 and M7 keep their tracks for the top's signals and
+# clock.
+set top_stacks        10
+set top_own_stacks    2
 
 # Each margin row strip gets a VDD and a VSS strap of its own on M8. Below
 # half a micron the pair may stand close together, while a full strap needs
@@ -96,6 +110,8 @@ set top_root_buffer  BUFx16f_ASAP7_75t_L
 set top_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set top_setup_margin 10
 set top_hold_margin  10
+# hold margin of the repair on the routed top (route.tcl)
+set top_routed_hold_margin 12
 
 # Trunk from the core_clk pin to one tap a column, on M6 and M7 at twice the
 # spacing. The registers of each column and the csr_clk gate hang on feeds
