@@ -102,14 +102,16 @@ buffer_ports -inputs -outputs -buffer_cell $vgb_port_buffer
 # Setup repair that rebuilds cones of logic tied m_vox_tready straight to
 # gates, around its port buffer. Sign-off wants a buffer at every switching
 # port, so the port buffers are kept as they are and the top's repairs
-# rebuild no cones (-skip_remap).
+# rebuild no cones (-skip_remap). Timing-driven placement may already have
+# buffered a port with a larger buffer, which buffer_ports then leaves in
+# place (m_vox_tready, run R19), so every buffer on a port's net is kept.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $vgb_port_buffer} {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
             lappend port_buffers [$inst getName]
         }
     }
