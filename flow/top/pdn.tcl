@@ -125,10 +125,21 @@ set m7_half [expr {[$m7 getWidth] / 2}]
 set min_length [expr {round(0.072 * $dbu)}]
 
 # Free tracks inside a span, as {index position}.
+# The clock trunk runs along the middle of the spine on M6. No stack takes
+# an M6 track there, or the router drops the trunk to M4 and M5 around it,
+# which the manufacturability rules forbid (run R19).
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set ::trunk_band_low  [expr {round(($spine_middle - $top_trunk_band) * $dbu)}]
+set ::trunk_band_high [expr {round(($spine_middle + $top_trunk_band) * $dbu)}]
+
 proc free_tracks {tracks low high} {
     set found {}
     set i 0
     foreach position $tracks {
+        if {$position >= $::trunk_band_low && $position <= $::trunk_band_high} {
+            incr i
+            continue
+        }
         if {$position >= $low && $position <= $high && $i % $::top_kept_step != $::top_kept_phase} {
             lappend found [list $i $position]
         }

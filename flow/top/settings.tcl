@@ -66,6 +66,8 @@ set top_strap_offset  3.510
 # clock.
 set top_stacks        10
 set top_own_stacks    2
+# half-width of the band along the spine's middle kept free of stacks (um)
+set top_trunk_band    1.100
 
 # Each margin row strip gets a VDD and a VSS strap of its own on M8. Below
 # half a micron the pair may stand close together, while a full strap needs
