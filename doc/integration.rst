@@ -396,24 +396,27 @@ vgb_part M5     Straps over cells and register       0.120 um 5.4 um
 vgb_top  M1, M2 Rails on the rows                    0.018 um 0.54 um
 vgb_top  M5     Straps over the rows outside the     0.120 um 2.16 um
                 partitions
-vgb_top  M8     Full straps, horizontal              1.600 um 10.8 um
-vgb_top  M8     Narrow straps over the margin strips 0.480 um single
-                and the spine's edges
+vgb_top  M8     Full straps, horizontal              1.600 um 5.4 um
+vgb_top  M8     Narrow straps over the south and     0.480 um single
+                north margin strips
 vgb_top  M9     Full straps, vertical                1.600 um 10.8 um
 ======== ====== ==================================== ======== =========
 
 The partition's M5 straps reach the register files' own M4 stripes with V4
 vias. The top joins its own M5 straps and each partition's M5 straps to its
-M8 straps with single-cut via stacks through M6 and M7, up to four at each
-crossing, placed off the kept tracks. M6 and M7 carry no straps.
+M8 straps with single-cut via stacks through M6 and M7, placed off the kept
+tracks: up to ten at each crossing with a partition's supply pin and two at
+each crossing with the top's own M5 straps. M6 and M7 carry no straps.
 
 In the R10 layout the M9 straps of VSS are centred at x = 2.432 + 10.8 n um
 (56 straps) and those of VDD at x = 7.832 + 10.8 n um (55 straps), and each
 runs the full height of the die (top abstract, ``make handoff``). The M8
 straps of that layout are 27 for VDD and 28 for VSS. The grid has changed
-since (section 5.4). The M9 straps keep their places, the full M8 straps
-stand 2 um further north, and six narrow M8 straps are added, so the views
-will differ on M8 once the top is rebuilt.
+since (section 5.4). The M9 straps keep their places. The full M8 straps
+now stand at 5.4 um a net, 54 of each net, centred at y = 3.78 + 5.4 n um
+(VSS) and 6.48 + 5.4 n um (VDD), and four narrow M8 straps lie over the
+south and north margin strips (R18), so the views differ on M8 from those
+of release 1.0.
 
 5.2 Supply Connection
 ---------------------
@@ -442,8 +445,8 @@ Item                                      Power        Source
 ========================================= ============ ==========================
 vgb_part, one copy                        55.1 mW      R13, with 2 mW a
                                                        register file added
-vgb_top, own cells                        18.9 mW      R13
-Block, top and eight partitions           459.7 mW     R15, the top's run
+vgb_top, own cells                        19.4 mW      R19
+Block, top and eight partitions           460.3 mW     R19, the top's run
 Register files ungated, both ports every  960 mW       Design Specification,
 cycle, 128 macros                                      section 9.3
 ========================================= ============ ==========================
@@ -467,10 +470,10 @@ following table gives the split with the recorded figures.
 ========= ======= ================================== ==========
 Level     Share   Recorded drop, VDD and VSS         Result
 ========= ======= ================================== ==========
-vgb_part  1.0%    0.32% and 0.34% (2.35 mV)          Pass (R15)
-vgb_top   2.0%    3.92% (27.4 mV) and 3.96% (27.7    Fail (R17)
+vgb_part  1.0%    0.32% and 0.34% (2.35 mV)          Pass (R19)
+vgb_top   2.0%    1.82% (12.7 mV) and 1.65% (11.6    Pass (R19)
                   mV), fed along the M9 straps
-Block     3.0%    4.30% on VSS, the sum of the above Fail
+Block     3.0%    2.14% on VDD, the sum of the above Pass
 ========= ======= ================================== ==========
 
 The partition's drop was taken with ideal supplies on its 60 M5 pin shapes of
@@ -479,10 +482,14 @@ The top's drop is taken with each partition drawing its own run's power.
 Until R15 the partitions drew no power in the top's runs, because the
 partition's run had not ended when the top's started, and the top read
 1.19% and 1.37% (R13) for its own cells alone. The top's worst points are
-the partitions' own supply nodes; the remaining drop lies on the
-partitions' M5 supply pins between the top's nearest stacks and the middle
-of each pin (R17). The top's static IR drop is open and the block is not
-signed off.
+the partitions' own supply nodes. Each partition draws its current at the
+middle and at both ends of each M5 supply pin, and with the earlier grid
+(M8 straps at 10.8 um a net, four stacks a crossing) the top read 3.92% and
+3.96% (R17), most of it on the thin pins and the stacks. The M8 straps now
+stand at 5.4 um a net with ten stacks at each crossing with a partition's
+pin (R18), and the top reads 1.82% and 1.65% (R19). The margin to the 2%
+share is 1.3 mV; a register file drawing more than the view and the
+specification's 2 mW would use it up first in the bottom row on VDD.
 
 R10 read 21.7% (152 mV) on VDD and 3.7% on VSS at the top, in the rows of
 the south margin, where the trunk's first buffer and the corner's port and

@@ -674,14 +674,18 @@ rails on the rows and straps up to M5. Its M5 straps run over the macros,
 across the macros' M4 supply stripes (pitch 0.768 um), and reach them with
 V4 vias. Strap pitch and width are set by the first static IR analysis.
 
-The top's full straps are 1.6 um wide at a pitch of 10.8 um for each net.
-They leave out the rows that lie outside the partitions' halos along the
-south and north die edges, and the outer rows of the spine, whose M5 pieces
-then met no M8 strap. Those rows are fed by narrow M8 straps (0.48 um) of
-their own: a VSS and a VDD strap over each of the south and north strips, a
-VSS strap along the spine's south edge and a VDD strap along its north edge.
-Every M5 piece under an M8 strap of its net gets a via stack, so the corner's
-large drivers (the clock root and the port buffers) stand beside a stack.
+The top's full straps are 1.6 um wide, at a pitch of 10.8 um for each net
+on M9 and of 5.4 um on M8, which carries no signals. Each partition draws
+its current at the middle and at both ends of each of its M5 supply pins
+(R18), and the M8 offset puts stacks of both nets within 2 um of every such
+point in both rows. The full M8 straps leave out the rows that lie outside
+the partitions' halos along the south and north die edges, whose M5 pieces
+meet no M8 strap. Those rows are fed by narrow M8 straps (0.48 um) of their
+own, a VSS and a VDD strap over each strip, which the full straps keep 1 um
+clear of. Every M5 piece under an M8 strap of its net gets via stacks, ten
+at each crossing with a partition's pin and two with the top's own straps,
+so the corner's large drivers (the clock root and the port buffers) stand
+beside a stack and M6 and M7 keep their tracks for the top's signals.
 The following table gives the rule that the grid is checked against.
 
 =============================================== ==========
@@ -693,7 +697,7 @@ along its rail and the M5 piece that feeds it
 
 The distance is counted for both supply nets over every row that can hold a
 cell: the four margins, the channels and the spine. The worst case lies in
-the channels, halfway between two M8 straps of a net (R12).
+the spine, at 6.27 um (R19).
 
 9.2 Static IR Drop
 ------------------

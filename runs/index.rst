@@ -44,6 +44,11 @@ R13   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5
 R13   vgb_top  routed       +12.8        0.0       +9.9     n/a        0       5,143
 R13   vgb_top  whole run    +14.6        0.0       +5.8     n/a        0       5,165
 R13   flat     both modes   +1.3         0.0       +6.7     n/a        n/a     n/a
+R18   vgb_top  sign-off C   -33.0        n/a       n/a      n/a        n/a     n/a
+R18   vgb_top  sign-off D2  +8.8         0.0       +4.7     n/a        n/a     5,277
+R19   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5,977
+R19   vgb_top  whole run    +8.8         0.0       +4.7     n/a        0       5,277
+R19   flat     both modes   +1.3         0.0       +10.2    n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -72,3 +77,5 @@ number.
 - R15 One ``make signoff`` from a clean checkout
 - R16 Release 1.0 runs
 - R17 Supply feed of the top after R15
+- R18 Top grid against static IR drop
+- R19 ``make signoff`` on the new top grid
