@@ -2,9 +2,9 @@
 .. r19_make_signoff.rst : make signoff on the new top grid
 .. ===========================================================================
 
-=======================================================
+=========================================================
 R19 ``make signoff`` on the New Top Grid (commit 165f804)
-=======================================================
+=========================================================
 
 ``make signoff`` ran on a fresh clone of commit 165f804 (the grid of R18)
 with an empty ``build/``, at eight threads for the layout stages, beside
