@@ -287,8 +287,8 @@ release.
 
 core_rst_n and csr_rst_n are asynchronous, active low and independent. Each
 asserts at once and is released through its own two-stage synchronizer, so
-no synchronizer is needed outside. A reset pulse must last at least four
-core_clk cycles, and core_clk must run while a reset is released. The
+no synchronizer is needed outside. A reset pulse must last at least 300 ps
+at the block's pin, and core_clk must run while a reset is released. The
 following table gives the sequence from power-up (Interface Specification,
 sections 2.1 and 5).
 
@@ -555,8 +555,7 @@ below.
 * Every port stays within its budget and load of section 3.3. The chip's
   sign-off environment must provide the clock arrival procedures that the
   constraints use (section 2.3).
-* A reset pulse lasts at least four core_clk cycles, with core_clk running
-  (section 3.4).
+* A reset pulse lasts at least 300 ps, with core_clk running (section 3.4).
 * No transfer is accepted while the logic behind a port is in reset. The
   source holds a beat that was offered but not taken until ready rises after
   the reset.

@@ -582,7 +582,12 @@ in progress is lost. The core keeps its active set and its counters, and event
 traffic goes on.
 
 Both resets assert asynchronously and release on a clock edge after two
-synchronizer stages. A reset pulse must last at least four core_clk cycles. The first transfer can be offered in the first cycle
+synchronizer stages. A reset pulse must last at least 300 ps at the block's
+pin. It need not span a rising clock edge, since the synchronizers and the
+registered resets behind them hold each domain in reset for at least two of
+its own cycles, and a short pulse has the same effect as a long one. In
+particular m_vox_tvalid stays low from the pulse until the init sweep ends.
+The first transfer can be offered in the first cycle
 after the reset ends and is then held until ready rises. csr_clk stops only
 while both resets are asserted.
 

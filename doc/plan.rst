@@ -873,9 +873,11 @@ config       Commit with window starts between staged writes, commit while one
 core_reset   Core reset alone in mid-traffic and in mid-drain, AXI4-Lite
              polling through it, transfers offered at the first edge after
              assertion and in the first cycle after release, end marks and
-             window numbers across the reset
+             window numbers across the reset, and a 300 ps pulse between two
+             edges in mid-drain
 csr_reset    csr reset alone in mid-traffic and mid-transfer, with a commit
-             pending
+             pending, and a 300 ps pulse between two edges with a staged
+             value
 directed     One hot word at reissue distances 1, 2 and 3, two lanes on one
              bank and on one cell, a drain against a spilled window on one
              macro, the drain of window n against window n + 2 under SPILL 0,

@@ -98,6 +98,7 @@ module vgb_tb;
 
   localparam real SAMPLE_LEAD = 0.005;
   localparam real DRIVE_DELAY = 0.050;
+  localparam real SHORT_RESET_NS = 0.300;
   localparam longint MAX_CYCLES = 80000;
 
   vgb_model model;
@@ -299,6 +300,8 @@ module vgb_tb;
     end
     if (cycle <= core_release_cycle + 128 && s_evt_tready !== 1'b0)
       fail($sformatf("s_evt_tready high %0d cycles after core_rst_n rose", cycle - core_release_cycle));
+    if (cycle <= core_release_cycle + 128 && m_vox_tvalid !== 1'b0)
+      fail($sformatf("m_vox_tvalid high %0d cycles after core_rst_n rose", cycle - core_release_cycle));
     if ($isunknown({s_evt_tready, m_vox_tvalid})) begin
       fail("s_evt_tready or m_vox_tvalid unknown");
       return;
@@ -825,6 +828,34 @@ module vgb_tb;
   task automatic csr_reset_release();
     @(posedge core_clk);
     #(0.1);
+    csr_rst_n = 1'b1;
+    csr_release_cycle = cycle;
+  endtask
+
+  // Pulses shorter than one core_clk cycle, wholly between two rising edges.
+  // The handshakes must fall while the pulse lasts.
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    prev_vox_stall = 0;
+    #(DRIVE_DELAY);
+    if (s_evt_tready !== 1'b0 || m_vox_tvalid !== 1'b0)
+      fail("s_evt_tready or m_vox_tvalid not low during a short core reset");
+    #(SHORT_RESET_NS - DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic csr_reset_pulse();
+    @(posedge core_clk);
+    #(0.1);
+    csr_rst_n = 1'b0;
+    csr_resets++;
+    model.csr_reset();
+    #(DRIVE_DELAY);
+    if (s_csr_awready !== 1'b0 || s_csr_wready !== 1'b0 || s_csr_arready !== 1'b0 ||
+        s_csr_bvalid !== 1'b0 || s_csr_rvalid !== 1'b0)
+      fail("AXI4-Lite ready or valid not low during a short csr reset");
+    #(SHORT_RESET_NS - DRIVE_DELAY);
     csr_rst_n = 1'b1;
     csr_release_cycle = cycle;
   endtask
@@ -1835,6 +1866,42 @@ module vgb_tb;
     for (int i = 1; i < end_numbers.size(); i++)
       if (end_numbers[i] != i - 1)
         fail($sformatf("end mark %0d after the core reset is of window %0d", i - 1, end_numbers[i]));
+
+    // a pulse shorter than a cycle cuts the next drain
+    pace = 1;
+    start = (model.window_end + 64'd4 * model.active.window_us) & TIME_MASK;
+    put_time(start);
+    flush_words();
+    wait_drained();
+    end_numbers.delete();
+    random_window(start, 250, 100, 8, 0, 100, 8'hFF);
+    flush_words();
+    pace = 0;
+    put_time(start + 600);
+    flush_words();
+    while (m_vox_tvalid !== 1'b1)
+      cycles(1);
+    cycles(3);
+    core_reset_pulse();
+    cycles(200);
+    if (end_numbers.size() != 0)
+      fail($sformatf("%0d end marks of a window cut by the short core reset", end_numbers.size()));
+    csr_expect_value(REG_STATUS, 32'h4, 32'h4);
+    csr_check(REG_EVENTS);
+
+    pace = 1;
+    start = 64'h0_0000_0400;
+    put_time(start);
+    random_window(start, 250, 100, 8, 0, 30, 8'hFF);
+    flush_words();
+    close_and_drain();
+    check_counters();
+    if (end_numbers.size() != model.counter[CNT_WINDOWS])
+      fail($sformatf("%0d end marks for %0d windows after the short core reset", end_numbers.size(),
+                     model.counter[CNT_WINDOWS]));
+    foreach (end_numbers[i])
+      if (end_numbers[i] != i)
+        fail($sformatf("end mark %0d after the short core reset is of window %0d", i, end_numbers[i]));
   endtask
 
   // A csr reset in mid-traffic: the core keeps its set and its counters.
@@ -1893,6 +1960,18 @@ module vgb_tb;
     join
     flush_words();
     close_and_drain();
+    check_counters();
+
+    // a pulse shorter than a cycle drops a staged value and keeps the core's set
+    csr_write(REG_CROP_X, 32'h21);
+    csr_reset_pulse();
+    csr_read_raw(REG_CROP_X, data, resp, lost);
+    if (lost || resp != RESP_OKAY || data !== 32'd0)
+      fail($sformatf("first read after a short csr reset gave 0x%08h, response %0d", data, resp));
+    csr_check(REG_CTRL);
+    csr_check(REG_STATUS);
+    csr_check(REG_WINDOW_US);
+    csr_check(REG_ACTIVE_WINDOW);
     check_counters();
   endtask
 
