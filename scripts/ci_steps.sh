@@ -3,11 +3,13 @@
 # ============================================================================
 
 # lock and function: testbench, coverage and mutants of both levels
+# The top's mutants are the longest step of CI, so they get the most
+# threads; the layout chain ends within minutes and frees its own.
 function_runs() {
-    signoff run signoff/vgb_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 4 \
+    signoff run signoff/vgb_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 6 \
         > build/ci/signoff_part.log 2>&1 &
     local part=$!
-    signoff run signoff/vgb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 4 \
+    signoff run signoff/vgb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8 \
         > build/ci/signoff_top.log 2>&1 &
     local top=$!
     local status=0
