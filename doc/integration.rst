@@ -470,10 +470,11 @@ following table gives the split with the recorded figures.
 ========= ======= ================================== ==========
 Level     Share   Recorded drop, VDD and VSS         Result
 ========= ======= ================================== ==========
-vgb_part  1.0%    0.32% and 0.34% (2.35 mV)          Pass (R19)
-vgb_top   2.0%    1.82% (12.7 mV) and 1.65% (11.6    Pass (R19)
+vgb_part  1.0%    0.32% and 0.34% (2.35 mV)          Pass (R21)
+vgb_top   2.0%    1.82% (12.7 mV) and 1.65% (11.6    Pass (R21)
                   mV), fed along the M9 straps
-Block     3.0%    2.14% on VDD, the sum of the above Pass
+Block     3.0%    2.13% on VDD and 1.99% on VSS, the Pass
+                  sums of the unrounded figures
 ========= ======= ================================== ==========
 
 The partition's drop was taken with ideal supplies on its 60 M5 pin shapes of

@@ -51,6 +51,10 @@ R19   vgb_top  whole run    +8.8         0.0       +4.7     n/a        0       5
 R19   flat     both modes   +1.3         0.0       +10.2    n/a        n/a     n/a
 R20   vgb_top  whole run    +11.3        0.0       +9.3     n/a        0       5,294
 R20   flat     both modes   +1.3         0.0       +7.5     n/a        n/a     n/a
+R21   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5,977
+R21   vgb_top  whole run    +11.3        0.0       +9.3     n/a        0       5,294
+R21   flat     both modes   +1.3         0.0       +7.5     n/a        n/a     n/a
+R21   vgb_top  place trial  -16.1        -40.7     +26.0    n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -82,3 +86,4 @@ number.
 - R18 Top grid against static IR drop
 - R19 ``make signoff`` on the new top grid
 - R20 Whole top run on commit a159a55
+- R21 ``make signoff`` with the short reset pulse test
