@@ -55,6 +55,7 @@ R21   vgb_part whole run    +0.8         0.0       +9.9     n/a        0       5
 R21   vgb_top  whole run    +11.3        0.0       +9.3     n/a        0       5,294
 R21   flat     both modes   +1.3         0.0       +7.5     n/a        n/a     n/a
 R21   vgb_top  place trial  -16.1        -40.7     +26.0    n/a        n/a     n/a
+R21   vgb_top  place no SL  -49.3        -686.6    +30.6    n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at

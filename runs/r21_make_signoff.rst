@@ -90,26 +90,33 @@ Placed Setup at the Top
 The project's slack gate reads the top's placed slack, -61.3 ps on
 u_window's and u_crop_scale's multiplier paths, with the clock ideal.
 The placement's setup repair runs with ``-skip_remap`` and so may only
-size and buffer. A trial build on the same files let that repair rebuild
-logic. The table gives its figures from the flow's reports.
+size and buffer. Two trial builds on the same files let that repair
+rebuild logic, the second with the SLVT cells barred during that one
+repair. The table gives their figures from the flow's reports.
 
-=============================== ============== ==============
-Figure                          -skip_remap    Logic rebuilt
-=============================== ============== ==============
-Placed setup, SS                -61.3 ps       -16.1 ps
-Placed total negative slack     -526.0 ps      -40.7 ps
-Routed setup, SS (flow)         +6.0 ps        +0.2 ps
-Routed hold, FF (flow)          +12.3 ps       +12.4 ps
-SLVT share                      14.3 %         24.0 %
-Cell area                       5,293.7 um2    5,343.1 um2
-=============================== ============== ==============
+=============================== ============ ============ ============
+Figure                          -skip_remap  Rebuilt      Rebuilt, no
+                                                          SLVT
+=============================== ============ ============ ============
+Placed setup, SS                -61.3 ps     -16.1 ps     -49.3 ps
+Placed total negative slack     -526.0 ps    -40.7 ps     -686.6 ps
+Routed setup, SS (flow)         +6.0 ps      +0.2 ps      +13.0 ps
+Routed hold, FF (flow)          +12.3 ps     +12.4 ps     +12.5 ps
+SLVT share                      14.3 %       24.0 %       10.1 %
+Cell area                       5,293.7 um2  5,343.1 um2  5,188.9 um2
+=============================== ============ ============ ============
 
-The remaining placed misses are partition scan_out paths to the scan
-ports at the south-west corner, which cross the die. The trial cut the
-routed setup margin to a fraction of a picosecond and used nearly the
-whole SLVT limit of 25%, so it was not kept, and the gate's row stays in
-``signoff/pending`` with the new attempt. No sign-off run was made on the
-trial.
+With logic rebuilt, the multiplier paths close at placement, and what is
+left are partition scan_out paths to the scan ports at the south-west
+corner, which cross the die (-16.1 ps from u_part5, -49.3 ps from u_part2
+in the two trials). Their figure moves by tens of picoseconds between
+placements, as it did between earlier grids. In every case the routed
+worst path is m_vox_tready into the output skid buffer, and its margin
+moves with the placement of that net, not with the repair. The first trial
+used nearly the whole SLVT limit of 25% and the second left the multiplier
+paths at -35.6 ps, so neither was kept, and the gate's row stays in
+``signoff/pending`` with both attempts. No sign-off run was made on
+either trial.
 
 Timing Views
 ============
