@@ -146,6 +146,15 @@ priority beside this run): 27 passed, 0 failed, 2,928 s. The function
 step took all of it (the top's mutant check 2,925 s); the layout chain and
 every check on it had ended at 343 s.
 
+Commit e76e54f gives the function step's two runs six threads (partition)
+and eight (top) in place of four each. CI on a clean clone of e76e54f,
+with an empty HOME, beside nothing but the two short placement trials
+above: 27 passed, 0 failed, 2,454 s. The top's mutant check again took
+the whole time (2,451 s, of which the first 15 minutes pass before its
+netlist of mutants is written), the partition's ended at 2,150 s, and the layout
+chain at 434 s. CI therefore stays near 40 minutes, bounded by the
+command's mutant check of the top, and not near the 30 asked for.
+
 Not Checked
 ===========
 
