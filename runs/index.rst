@@ -56,6 +56,8 @@ R21   vgb_top  whole run    +11.3        0.0       +9.3     n/a        0       5
 R21   flat     both modes   +1.3         0.0       +7.5     n/a        n/a     n/a
 R21   vgb_top  place trial  -16.1        -40.7     +26.0    n/a        n/a     n/a
 R21   vgb_top  place no SL  -49.3        -686.6    +30.6    n/a        n/a     n/a
+R22   vgb_part release      +0.8         0.0       +9.9     n/a        0       5,977
+R22   vgb_top  release      +11.3        0.0       +9.3     n/a        0       5,294
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -88,3 +90,4 @@ number.
 - R19 ``make signoff`` on the new top grid
 - R20 Whole top run on commit a159a55
 - R21 ``make signoff`` with the short reset pulse test
+- R22 Release 1.1 runs
