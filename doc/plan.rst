@@ -458,14 +458,20 @@ Channel area, four channels of 16 x 67.2    4,300 um2
 
 At LANES = 2 each pair is one bank (its two halves), and each channel holds
 the read-modify-write logic of the two banks above each other. Channel j
-holds banks 2j (north) and 2j + 1 (south). The drain builds word j of a row
-from banks j and j + 4 (section 5.2), which lie in two channels about 70 um
-apart, so the drain's row return is the partition's worst setup path. The
-arrangement with banks j and j + 4 in channel j gained 13 ps on it but left
-router faults at register-file pins (R12). The channels open toward the
-centre, where the lanes, the slot table, the
-crossbar and the drain sit between the macro rows and the pins. The macros block M1 to M4, so
-routes into a channel run vertically on M3 and M5, and on M5 over the macros.
+holds bank j (north) and bank j + 4 (south), the two banks from which the
+drain builds word j of a row (section 5.2). With banks 2j and 2j + 1 in
+channel j, as first placed, the two sources of a word lay in channels about
+70 um apart and the drain's row return was the partition's worst setup path
+(+0.8 ps at sign-off). The channels open toward the centre, where the lanes,
+the slot table, the crossbar and the drain sit between the macro rows and
+the pins. The macros block M1 to M4, so routes into a channel run vertically
+on M3 and M5, and on M5 over the macros.
+
+The register file's M4 pins end 0.024 um short of its own M4 supply stripes.
+A via dropped from M5 onto such a pin overhangs the end of a stripe, which
+the router then leaves as a spacing fault. M5 is therefore closed in a strip
+of 0.144 um along each macro's pin edge during routing, so that every pin is
+reached on M4 from its channel (R23).
 
 7.4 Partition Pins
 ------------------

@@ -95,6 +95,9 @@ set count_file [open $out/reports/route_drc_count.txt w]
 puts $count_file [format "%-24s %6d" "router violations" $count]
 close $count_file
 
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 global_connect
 check_placement -verbose
 write_db $out/6_eco.odb

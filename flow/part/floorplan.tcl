@@ -99,9 +99,9 @@ close $sizing
 # ===========================================================================
 # Macros
 # ===========================================================================
-# Macro m is half m%2 of bank m/2. Bank pairs (2j, 2j+1) share channel j, the
-# even bank in the north row and the odd one below it. Lower edges sit on the
-# M4 pitch so that the pins land on tracks.
+# Macro m is half m%2 of bank m/2. Channel j holds bank j in the north row
+# and bank j+4 below it, the two banks that the drain joins into word j of a
+# row. Lower edges sit on the M4 pitch so that the pins land on tracks.
 set macros [part_macros]
 if {[llength $macros] != 16} {
     error "floorplan: [llength $macros] macros, 16 expected"
@@ -118,8 +118,8 @@ set m 0
 foreach inst $macros {
     set bank [expr {$m / 2}]
     set half [expr {$m % 2}]
-    set pair [expr {$bank / 2}]
-    set row  [expr {$bank % 2}]
+    set pair [expr {$bank % 4}]
+    set row  [expr {$bank / 4}]
     set pair_x [expr {$core_x + $pair * (2 * $macro_width + $channel + $pair_gap)}]
     if {$half == 0} {
         set x $pair_x

@@ -39,6 +39,39 @@ set_net_routing -layers $part_clock_layers [get_nets $trunk]
 puts "trunk nets held to $part_clock_layers: [llength $trunk]"
 
 # ===========================================================================
+# Register-file pin edges
+# ===========================================================================
+# The register file's M4 pins end 0.024 um short of its M4 supply stripes.
+# A via dropped from M5 onto a pin overhangs a stripe end, so M5 is closed
+# along each pin edge and the pins are reached on M4 from the channel. The
+# obstructions go again before the database is handed on (eco.tcl).
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_width [expr {round(0.144 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach inst [part_macros] {
+    set box [$inst getBBox]
+    set pins_low  {}
+    set pins_high {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        lappend pins_low  [$pin xMin] [$pin yMin]
+        lappend pins_high [$pin xMax] [$pin yMax]
+    }
+    set pin_x [tcl::mathfunc::min {*}[lmap {x y} $pins_low {set x}]]
+    set pin_y0 [tcl::mathfunc::min {*}[lmap {x y} $pins_low {set y}]]
+    set pin_y1 [tcl::mathfunc::max {*}[lmap {x y} $pins_high {set y}]]
+    if {$pin_x == [$box xMin]} {
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMin] + $edge_width}]
+    } else {
+        set x0 [expr {[$box xMax] - $edge_width}]
+        set x1 [$box xMax]
+    }
+    odb::dbObstruction_create [ord::get_db_block] $m5 $x0 $pin_y0 $x1 $pin_y1
+}
+puts "M5 closed along [llength [[ord::get_db_block] getObstructions]] register-file pin edges"
+
+# ===========================================================================
 # Global route
 # ===========================================================================
 # Over the macros only M5 is open, so wires that cross between channels

@@ -21,7 +21,7 @@ set part_halo         1.08
 set part_channel      16.2
 set part_tap_distance 25
 
-# Macro rows: the north row holds the even banks, the row below the odd ones.
+# Macro rows: the north row holds banks 0 to 3, the row below banks 4 to 7.
 # In each pair the half-0 macro is mirrored (MY) and the half-1 macro is not,
 # so that both face their pins (west edge, M4) into the channel between them.
 set part_macro_orients {MY R0}
