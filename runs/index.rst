@@ -58,6 +58,12 @@ R21   vgb_top  place trial  -16.1        -40.7     +26.0    n/a        n/a     n
 R21   vgb_top  place no SL  -49.3        -686.6    +30.6    n/a        n/a     n/a
 R22   vgb_part release      +0.8         0.0       +9.9     n/a        0       5,977
 R22   vgb_top  release      +11.3        0.0       +9.3     n/a        0       5,294
+R23   vgb_part routed       +22.9        0.0       +9.2     n/a        0       5,951
+R23   vgb_part whole run    +30.6        0.0       +8.7     n/a        0       5,951
+R23   vgb_top  placement    -53.8        -125.3    +22.9    n/a        n/a     n/a
+R23   vgb_top  routed       +13.5        0.0       +11.8    n/a        0       n/a
+R23   vgb_top  whole run    +16.0        0.0       +6.8     n/a        0       5,277
+R23   flat     both modes   +10.4        0.0       +9.2     n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -91,3 +97,4 @@ number.
 - R20 Whole top run on commit a159a55
 - R21 ``make signoff`` with the short reset pulse test
 - R22 Release 1.1 runs
+- R23 Drain channels, register-file pin edges and ``make signoff``
