@@ -275,7 +275,8 @@ FF     346.6 ps     362.7 ps
 
 The ports hold the block's least margins. In R10 the worst setup path of the
 top was an ``s_evt_tvalid`` input path (+18.7 ps at SS) and its worst hold
-path an ``m_vox_tready`` input path (+5.5 ps at FF).
+path an ``m_vox_tready`` input path (+5.5 ps at FF). In R23 they are the same ports
+at +16.0 ps and +6.8 ps.
 
 The reset inputs have no budget against a clock. The path from each reset pin
 to its synchronizers is bounded to one core_clk period (714 ps) in both
@@ -470,10 +471,10 @@ following table gives the split with the recorded figures.
 ========= ======= ================================== ==========
 Level     Share   Recorded drop, VDD and VSS         Result
 ========= ======= ================================== ==========
-vgb_part  1.0%    0.32% and 0.34% (2.35 mV)          Pass (R21)
-vgb_top   2.0%    1.82% (12.7 mV) and 1.65% (11.6    Pass (R21)
+vgb_part  1.0%    0.27% and 0.26% (1.92 mV)          Pass (R23)
+vgb_top   2.0%    1.80% (12.6 mV) and 1.64% (11.5    Pass (R23)
                   mV), fed along the M9 straps
-Block     3.0%    2.13% on VDD and 1.99% on VSS, the Pass
+Block     3.0%    2.07% on VDD and 1.90% on VSS, the Pass
                   sums of the unrounded figures
 ========= ======= ================================== ==========
 
