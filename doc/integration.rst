@@ -325,10 +325,10 @@ abandoned. csr_clk_out keeps running and the registers can still be read and
 written. The counters read 0, and STATUS.CORE_READY is 0, until the core is
 out of reset. The next window start takes the committed set.
 
-A csr reset alone returns every register to its reset value and clears a
-pending commit. The ready and valid outputs of ``s_csr_`` fall at once, and a
-write or read in progress is lost. The core keeps its active set and its
-counters, and event traffic goes on.
+A csr reset alone returns every register, and the committed set, to its reset
+value and clears a pending commit. The ready and valid outputs of ``s_csr_``
+fall at once, and a write or read in progress is lost. The core keeps its
+active set and its counters, and event traffic goes on.
 
 csr_clk and csr_clk_out stop only while both resets are asserted.
 

@@ -153,7 +153,8 @@ window n - 4 has left the block completely. That is the cycle in which the
 packer takes the end mark of window n - 4 (section 2.7) into the output stage
 of ``m_vox_``, which happens only after the merger has taken the end of
 window n - 4 from every partition and only while the output stage has room,
-so a stalled NPU delays it. Until then the word that starts window n waits in the
+so a stalled NPU delays it. The output stage holds two beats. Until that cycle
+the word that starts window n, with the older word of its beat, waits in the
 window unit, the input pipeline fills (it takes up to three more beats), and
 s_evt_tready falls. With a short window and a stalled NPU this is the normal
 form of back-pressure.
@@ -205,8 +206,8 @@ crosses a stripe edge (cx mod 80 = 79 and cx < 639), the event goes to both
 partitions, and each writes only its own cells.
 
 Each partition holds 16 tile slots. A tile gets a slot when its first event of
-the window arrives. A window's tiles stay in their slots until the window is
-drained. At most two windows hold slots in one partition at any time. The
+the window arrives. A tile keeps its slot until its last word has been
+cleared. At most two windows hold slots in one partition at any time. The
 cells of a footprint whose tile has no slot, because all 16 are in use or
 because two older windows already hold slots, are dropped. Such an event is
 counted once in DROPPED for each partition that dropped any of its cells. A
@@ -267,8 +268,8 @@ core_rst_n, or be told of the reset by software, and it must drop a partly
 received tile and any window without its end mark at that point.
 
 A partition drains 128 bits a cycle and the merger packs two of its beats into
-one ``m_vox_`` beat, so a tile leaves in at most 64 cycles from its first beat to
-its last while m_vox_tready stays high.
+one ``m_vox_`` beat, so a tile's last beat is taken at most 63 cycles after its
+first while m_vox_tready stays high.
 The stream never changes tdata, tuser or tlast while tvalid is high and tready
 low.
 
@@ -302,7 +303,8 @@ byte addresses, and bits [1:0] are ignored. The following table lists them.
 Offset Name            Type  Reset      Contents
 ====== =============== ===== ========== =======================================
 0x000  ID              RO    0x56474201 Block identifier and version
-0x004  CTRL            RW    0x00000001 [0] SPILL, [8] COMMIT (write 1)
+0x004  CTRL            RW    0x00000001 [0] SPILL,
+                                        [8] COMMIT (write 1, reads 0)
 0x008  STATUS          RO    0          [0] COMMIT_PENDING, [1] TIME_VALID,
                                         [2] CORE_READY, [3] IDLE
 0x010  CROP_X          RW    0          [10:0] crop origin x
@@ -310,7 +312,9 @@ Offset Name            Type  Reset      Contents
 0x018  SCALE           RW    128        [8:0] scale, 1/256 cell a pixel
 0x01C  WINDOW_US       RW    1000       [13:0] window length in us
 0x020  ACTIVE_WINDOW   RO    1000       [13:0] window length in use
-0x040  EVENTS          RO    0          Event words accepted (types 0, 1)
+0x040  EVENTS          RO    0          Event words taken (types 0, 1), those
+                                        counted in NO_TIME and OFF_GRID
+                                        included
 0x044  TIME_WORDS      RO    0          Time-high words accepted
 0x048  OTHER_WORDS     RO    0          Words of other types
 0x04C  NO_TIME         RO    0          Events before the first time high
@@ -322,24 +326,27 @@ Offset Name            Type  Reset      Contents
 ====== =============== ===== ========== =======================================
 
 Counters are 32 bits, wrap at 2^32, count in core_clk and are cleared by a core
-reset only. Writes to RO registers and to unmapped offsets are ignored with
-OKAY, and reads of unmapped offsets return 0 with OKAY.
+reset only. Bits outside the listed fields read 0 and are ignored on write.
+Writes with all four strobes to RO registers and to unmapped offsets are
+ignored with OKAY, and reads of unmapped offsets return 0 with OKAY.
 
-WINDOW_US is clamped on write, on the whole 32-bit value: a value below 100
-is stored as 100 and a value above 10,000 as 10,000. SCALE is stored as written (0 maps every event to cell
-0, 0 with fraction 0).
+WINDOW_US is clamped on write, on the whole 32-bit value, taken as unsigned:
+a value below 100 is stored as 100 and a value above 10,000 as 10,000. SCALE
+is stored as written (0 maps every event to cell 0, 0 with fraction 0).
 
 3.2 Configuration Commit
 ------------------------
 
 CROP_X, CROP_Y, SCALE and WINDOW_US are staged registers. Writing 1 to
 CTRL.COMMIT copies all four into the committed set, starts the computation of
-R (section 2.4, at most 32 csr_clk cycles), and sets STATUS.COMMIT_PENDING.
-The core takes the whole committed set at the next window start after R is
-ready, and then clears COMMIT_PENDING. A window start therefore never applies
-half of a change. A COMMIT written while one is pending replaces it. Every
-event of a window is cropped, scaled and timed with the set that was active
-when the window started, and ACTIVE_WINDOW shows its length.
+R (section 2.4), and sets STATUS.COMMIT_PENDING. R is ready at most 32 csr_clk
+cycles after s_csr_bvalid rises for the COMMIT write, and every window start
+whose word is taken on ``s_evt_`` after that takes the set. The core takes the
+whole committed set at the next window start after R is ready, and then clears
+COMMIT_PENDING. A window start therefore never applies half of a change. A
+COMMIT written while one is pending replaces it. Every event of a window is
+cropped, scaled and timed with the set that was active when the window
+started, and ACTIVE_WINDOW shows its length.
 
 STATUS.CORE_READY is 1 once the core is out of reset and every partition has
 finished its init sweep, which is when s_evt_tready can first rise.
@@ -347,7 +354,8 @@ finished its init sweep, which is when s_evt_tready can first rise.
 CTRL.SPILL (default 1) lets a window take slots from both halves of a
 partition's memory. With SPILL 0 a window uses only the eight slots of its own
 half (section 4.4), so at LANES = 1 and 2 the drain of the window before it
-never delays its events (section 4.5). SPILL reaches the partitions within four core_clk cycles and applies to
+never delays its events (section 4.5). SPILL reaches the partitions within
+four core_clk cycles after s_csr_bvalid rises for the write and applies to
 every allocation after that. ACTIVE_WINDOW is read from the core and keeps
 its value through a csr reset.
 
@@ -382,9 +390,10 @@ left.
 
 IDLE is 0 from the first rising core_clk edge after an ``s_evt_`` transfer.
 Once the block holds no work, IDLE is 1 at most 24 core_clk cycles after the
-last transfer on ``s_evt_`` or ``m_vox_``. Like CORE_READY, IDLE is 0 while the
-core is in reset and during the init sweep. It is read from a core_clk
-register, as TIME_VALID and CORE_READY are.
+last transfer on ``s_evt_`` or ``m_vox_``. When nothing has been taken since
+the core reset, IDLE is 1 at most 24 core_clk cycles after CORE_READY rises.
+Like CORE_READY, IDLE is 0 while the core is in reset and during the init
+sweep. It is read from a core_clk register, as TIME_VALID and CORE_READY are.
 
 4 Partition Ports
 =================
@@ -574,12 +583,12 @@ csr_clk and csr_clk_out keep running at 700 MHz, and the registers can still
 be read and written. The counters read 0, and STATUS.CORE_READY is 0, until
 the core is out of reset. The next window start takes the committed set.
 
-A csr reset alone returns every register to its reset value and clears a
-pending commit. s_csr_awready, s_csr_wready, s_csr_arready, s_csr_bvalid and
-s_csr_rvalid fall at once when csr_rst_n falls, so no AXI4-Lite transfer
-completes while the register logic is in reset, and a write or read that was
-in progress is lost. The core keeps its active set and its counters, and event
-traffic goes on.
+A csr reset alone returns every register, and the committed set, to its reset
+value and clears a pending commit. s_csr_awready, s_csr_wready, s_csr_arready,
+s_csr_bvalid and s_csr_rvalid fall at once when csr_rst_n falls, so no
+AXI4-Lite transfer completes while the register logic is in reset, and a write
+or read that was in progress is lost. The core keeps its active set and its
+counters, and event traffic goes on.
 
 Both resets assert asynchronously and release on a clock edge after two
 synchronizer stages. A reset pulse must last at least 300 ps at the block's
@@ -597,22 +606,34 @@ while both resets are asserted.
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-================================== ===========================================
-Case                               Outcome
-================================== ===========================================
-Two lanes on one macro             Lane 0 goes first, lane 1 in a later cycle
-Two lanes on one bank, two macros  Both go in one cycle
-Two lanes on one cell              Both added, lane 0 first
-Reissue on one word 1 to 3 cycles  Each sees the newest value (forwarding)
-Drain against an event lane        The drain wins, and the lane waits whole
-                                   (section 4.5)
-A clear against a write-back       Cannot meet: a clear is a write-back of 0
-Close marker with events in flight Slots close after those events are written
-Event of a third window            Cells with no slot dropped and counted
-Window start needs tag in use      Input held until that window has left
-AXI4-Lite read and write together  Write first, then the read sees it
-Read of a counter while counting   Value of one cycle within the read
-COMMIT racing a window start       Whole set at this start or the next
-Core reset during traffic          As section 5; registers stay usable
-CSR reset during traffic           As section 5; events go on
-================================== ===========================================
+=================================== ==========================================
+Case                                Outcome
+=================================== ==========================================
+Two lanes on one macro              Lane 0 goes first, lane 1 in a later cycle
+Two lanes on one bank, two macros   Both go in one cycle
+Two lanes on one cell               Both added, lane 0 first
+Reissue on one word 1 to 3 cycles   Each sees the newest value (forwarding)
+Drain against an event lane         The drain wins, and the lane waits whole
+                                    (section 4.5)
+A clear against a write-back        Cannot meet: a clear is a write-back of 0
+Close marker with events in flight  Slots close after those events are written
+Event of a third window             Cells with no slot dropped and counted
+New tile against a slot being freed Free for an event taken on ``s_evt_``
+                                    after the tile's last beat is taken on
+                                    ``m_vox_``, not for one taken before the
+                                    tile's first beat appears there, either
+                                    in between
+Window start needs tag in use       Input held until that window has left
+AXI4-Lite read and write together   Write first, then the read sees it
+Read of a counter while counting    The value of one core_clk cycle between
+                                    the AR handshake and the rise of RVALID
+COMMIT racing a window start        Whole set at this start or the next
+                                    (section 3.2)
+CSR reset racing a window start     A start whose word is taken on ``s_evt_``
+                                    less than four core_clk cycles after
+                                    csr_rst_n falls may take the pending set,
+                                    whole, and a later one keeps the active
+                                    set
+Core reset during traffic           As section 5; registers stay usable
+CSR reset during traffic            As section 5; events go on
+=================================== ==========================================
