@@ -176,7 +176,12 @@ dfm-part-bad: $(PART_FINAL)/vgb_part.odb
 	    echo "manufacturability report passed an abutted many-pin cell"; exit 1; \
 	fi
 	@grep -E "unpadded instances +[1-9]" $(PART_BUILD)/logs/dfm_bad.log
-	@echo "manufacturability report rejects the abutted cell, as it must"
+	@if VGB_CLOCK_LAYERS="M4 M5" VGB_BAD_LAYER=M3 $(call check_layout,tests/cases/dfm_clock_net_lowered.tcl,$<) \
+	    > $(PART_BUILD)/logs/dfm_bad_clock.log 2>&1; then \
+	    echo "manufacturability report passed a clock gate's net on M3"; exit 1; \
+	fi
+	@grep -E "trunk wire off M4/M5 +[1-9]" $(PART_BUILD)/logs/dfm_bad_clock.log
+	@echo "manufacturability report rejects the abutted cell and the lowered clock net, as it must"
 
 # sign-off: timing groups between layouts, then the whole run
 signoff-part-timing: final-part views-part

@@ -760,9 +760,16 @@ with five or more signal pins
 One M6 and M7 track in four kept for chip nets  Top, over the whole die
 =============================================== ===============================
 
-The kept tracks are the tracks whose index, counted from the die origin on
-each layer's track grid, is 3 mod 4. A report from the project's scripts
-counts the three faults below on each level, and each count must read zero.
+A clock net is above the leaf buffers when it drives a buffer, an inverter,
+a clock gate, a partition or a port. The clock network is followed from
+core_clk through buffers, inverters and clock gates, so the trunk, the taps,
+the feed of each clock gate and the tree behind it (csr_clk at the top, the
+register files' gated clocks in the partition) are all held to the clock
+layers. A net whose loads are all clock pins of flops, latches or memory
+macros is below the leaf buffers. The kept tracks are the tracks whose
+index, counted from the die origin on each layer's track grid, is 3 mod 4. A
+report from the project's scripts counts the three faults below on each
+level, and each count must read zero.
 
 * Trunk wire off its layers.
 * Unpadded instances.

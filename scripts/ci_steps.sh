@@ -39,7 +39,7 @@ step part_rules    "part_route"  ""            make dfm-part dfm-part-bad
 step top_place     "part_route"  "part_rules"  make place-top
 step top_util      "top_place"   ""            make util-top grid-reach-top grid-reach-bad
 step top_route     "top_place"   "top_util"    make final-top
-step top_rules     "top_route"   ""            make dfm-top
+step top_rules     "top_route"   ""            make dfm-top dfm-top-bad
 
 # ---------------------------------------------------------------------------
 # Checks on finished stages, beside the chain

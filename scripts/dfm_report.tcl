@@ -51,8 +51,8 @@ proc wire_shapes {net} {
 # ===========================================================================
 # (a) Clock wire above the leaf buffers off its layers
 # ===========================================================================
-# Trunk nets are those of the clock network that reach no clock pin of a
-# flop, clock gate or macro (flow/common/clock_nets.tcl).
+# Clock nets above the leaf buffers, through clock gates, as the routing
+# layer setting and the trunk rework take them (flow/common/clock_nets.tcl).
 source flow/common/clock_nets.tcl
 
 # Pin boxes of a net's instances, grown by the access reach.

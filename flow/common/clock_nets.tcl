@@ -1,17 +1,39 @@
 # ============================================================================
-# clock_nets.tcl : clock trunk nets above the leaf buffers
+# clock_nets.tcl : clock nets above the leaf buffers
 # ============================================================================
 
-# A load is a sink when it is a clock pin of a flop or a clock gate, or any
-# pin of a macro. Gated branches hang below the sinks of the register tree,
-# so the walk stops at clock gates too.
-proc vgb_is_clock_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    expr {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"}
+# Masters of clock gates, which the walk passes through, and of hardened
+# partitions, whose clock pins end the walk without ending the trunk.
+set vgb_clock_gate_masters {ICG*}
+set vgb_partition_masters  {vgb_part}
+
+proc vgb_master_matches {master patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
-# Nets of the clock network from a port that reach no sink: the trunk down
-# to the inputs of the leaf buffers.
+# A leaf sink is a clock pin of a flop or latch, or any pin of a memory
+# macro. Clock gates and partitions are not leaf sinks.
+proc vgb_is_leaf_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return [expr {![vgb_master_matches $master $::vgb_partition_masters]}]
+    }
+    if {[vgb_master_matches $master $::vgb_clock_gate_masters]} {
+        return 0
+    }
+    expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# Every net of the clock network from a port that drives more than leaf
+# sinks: a buffer, an inverter, a clock gate, a partition or a port. The walk
+# passes through buffers, inverters and clock gates, so the trunk, the tap
+# nets, the feeds of the gates and the trees behind them are all listed,
+# down to the inputs of the leaf buffers.
 proc vgb_trunk_nets {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -25,26 +47,29 @@ proc vgb_trunk_nets {port} {
         set nets [lassign $nets net]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        set leaf 0
+        set above 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[vgb_is_clock_sink $iterm]} {
-                set leaf 1
-                continue
-            }
+            if {[vgb_is_leaf_sink $iterm]} continue
+            set above 1
+            if {[vgb_master_matches [[$iterm getInst] getMaster] $::vgb_partition_masters]} continue
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend nets [$out getNet]
                 }
             }
         }
-        if {!$leaf} {
+        foreach load [$net getBTerms] {
+            if {[$load getIoType] eq "OUTPUT"} {
+                set above 1
+            }
+        }
+        if {$above} {
             lappend trunk $net
         }
     }
     return $trunk
 }
-
 # Trunk nets with wire off the given layers farther than reach (database
 # units) from any pin of the net, as the manufacturability report counts them.
 proc vgb_trunk_off_layer {port layers reach} {

@@ -31,8 +31,9 @@ set_dont_use $vgb_dont_use_layout
 vgb_pad_cells
 
 # Signals on M2 to M5, and the clock above its leaf buffers on M4 and M5.
-# The trunk nets are named as well, since the layer setting for clocks left
-# the port's net on M3 beside a strap.
+# The clock nets are named as well, since the layer setting for clocks
+# covers only nets that reach no register, and leaves the nets into the
+# register files' clock gates and behind them on the lower layers.
 set_routing_layers -signal $part_signal_layers -clock $part_clock_layers
 set trunk [lmap net [vgb_trunk_nets core_clk] {$net getName}]
 set_net_routing -layers $part_clock_layers [get_nets $trunk]

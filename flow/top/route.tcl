@@ -28,14 +28,11 @@ set_dont_use $vgb_dont_use_layout
 vgb_pad_cells
 
 # Signals up to M7, and the clock above its leaf buffers on M6 and M7, where
-# the floorplan's obstructions already close the kept tracks. The trunk nets
-# are named as well, since the layer setting for clocks alone leaves short
-# nets on the lower layers. The taps reach the partitions' clock pins, which
-# ends the walk down the trunk, so their nets are added by those pins.
+# the floorplan's obstructions already close the kept tracks. The clock nets
+# are named as well, since the layer setting for clocks alone left some of
+# them on the signal layers.
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set trunk [lmap net [vgb_trunk_nets core_clk] {$net getName}]
-set part_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == vgb_part" *] -filter "name == core_clk"]
-lappend trunk {*}[lsort -unique [lmap net [get_nets -of_objects $part_clock_pins] {get_full_name $net}]]
 set_net_routing -layers $top_clock_layers [get_nets $trunk]
 puts "trunk nets held to $top_clock_layers: [llength $trunk]"
 
@@ -104,7 +101,7 @@ foreach call {1 2 3} {
     set violations $left
 }
 
-# Pin access can leave a trunk net on M4 or M5 away from its pins, which the
+# Pin access can leave a clock net on M4 or M5 away from its pins, which the
 # manufacturability rules forbid. Such nets are routed again, each time with
 # another seed.
 set trunk_reach [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -131,6 +128,7 @@ write_db $out/route/detailed.odb
 # corners, and the sign-off command, which takes it at each corner: on the
 # m_vox_tready paths at FF that difference was 5 to 7 ps (run R18).
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+
 vgb_corner_slacks $slack_file detailed $corners
 set routed_misses 0
 foreach corner $corners {

@@ -83,7 +83,7 @@ clean-top:
 # ===========================================================================
 TOP_FINAL := $(TOP_BUILD)/final
 
-.PHONY: cts-top route-top final-top views-top dfm-top signoff-top-timing signoff-top
+.PHONY: cts-top route-top final-top views-top dfm-top dfm-top-bad signoff-top-timing signoff-top
 
 cts-top:   $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
@@ -167,6 +167,16 @@ grid-reach-bad: $(TOP_BUILD)/3_pdn.odb
 dfm-top: $(TOP_FINAL)/vgb_top.odb
 	@mkdir -p $(TOP_BUILD)/reports
 	set -o pipefail; VGB_CLOCK_LAYERS="M6 M7" $(call check_layout,scripts/dfm_report.tcl,$<) | tee $(TOP_BUILD)/reports/dfm.txt
+
+# a tap net moved to M5, which the report must count
+dfm-top-bad: $(TOP_FINAL)/vgb_top.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	@if VGB_CLOCK_LAYERS="M6 M7" VGB_BAD_DRIVER=clk_tap_0 VGB_BAD_LAYER=M5 \
+	    $(call check_layout,tests/cases/dfm_clock_net_lowered.tcl,$<) > $(TOP_BUILD)/logs/dfm_bad_clock.log 2>&1; then \
+	    echo "manufacturability report passed a tap net on M5"; exit 1; \
+	fi
+	@grep -E "trunk wire off M6/M7 +[1-9]" $(TOP_BUILD)/logs/dfm_bad_clock.log
+	@echo "manufacturability report rejects the tap net on M5, as it must"
 
 # sign-off: timing groups between layouts, then the whole run, which needs
 # the partition's own whole run for its check of levels
