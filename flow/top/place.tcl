@@ -27,35 +27,36 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 vgb_pad_cells
 
 # ===========================================================================
-# Port gating
+# Regions at the spine's ends
 # ===========================================================================
-# One synchronizer flop and its registered copy gate both s_evt_tready at the
-# west end and m_vox_tvalid at the east end. They are held in a region where
-# the distance to each port matches its budget after clock to output.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-# Each budget is the period less setup uncertainty, the port's output delay
-# and a flop's clock to output, in ps.
-set west_budget [expr {714 - 25 - 290 - 50}]
-set east_budget [expr {714 - 25 - 360 - 50}]
-set gating_x [expr {[$die xMin] + [$die dx] * $west_budget / double($west_budget + $east_budget)}]
-set spine_low  [$die yMin]
-set spine_high [$die yMax]
+set core  [$block getCoreArea]
+set spine_low  [[$block getDieArea] yMin]
+set spine_high [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMin] < [$die yCenter]} {
+    if {[$box yMin] < [[$block getDieArea] yCenter]} {
         set spine_low [expr {max($spine_low, [$box yMax])}]
     } else {
         set spine_high [expr {min($spine_high, [$box yMin])}]
     }
 }
 
-proc hold_in_region {name x_low x_high patterns} {
+proc hold_in_region {name x_low x_high patterns {y_low ""} {y_high ""}} {
     global block dbu spine_low spine_high
+    if {$y_low eq ""} {
+        set y_low  $spine_low
+        set y_high $spine_high
+    }
+    set row    [lindex [$block getRows] 0]
+    set origin [lindex [$row getOrigin] 1]
+    set pitch  [[$row getSite] getHeight]
+    set y_low  [expr {max($spine_low, $origin + $pitch * int(floor(($y_low - $origin) / $pitch)))}]
+    set y_high [expr {min($spine_high, $origin + $pitch * int(ceil(($y_high - $origin) / $pitch)))}]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($x_low)}] $spine_low [expr {round($x_high)}] $spine_high
+    odb::dbBox_create $region [expr {round($x_low)}] $y_low [expr {round($x_high)}] $y_high
     $region setRegionType INCLUSIVE
     foreach pattern $patterns {
         set found 0
@@ -72,19 +73,29 @@ proc hold_in_region {name x_low x_high patterns} {
     }
 }
 
-hold_in_region port_gating [expr {$gating_x - $top_gating_reach * $dbu}] \
-    [expr {$gating_x + $top_gating_reach * $dbu}] $top_gating_flops
-
-# ===========================================================================
-# csr_clk source
-# ===========================================================================
-# The divider and its clock gate stand at the spine's west end, next to the
-# csr logic and the south-west pins, so that csr_clk starts where it is used.
-set core [$block getCoreArea]
+# The divider and its clock gate stand at the west end, next to the csr
+# logic and the south-west pins, so that csr_clk starts where it is used.
 hold_in_region csr_clock_source [$core xMin] [expr {[$core xMin] + $top_csr_clock_reach * $dbu}] \
     $top_csr_clock_cells
 set csr_low [expr {[$core xMin] + $top_csr_clock_reach * $dbu}]
-hold_in_region csr_logic $csr_low [expr {$csr_low + $top_csr_reach * $dbu}] $top_csr_cells
+set csr_high [expr {$csr_low + $top_csr_reach * $dbu}]
+hold_in_region csr_logic $csr_low $csr_high $top_csr_cells
+
+# Each stream port's ready or valid is gated by its own synchronizer flop
+# and registered copy, which stand in a small box at the port's height. The
+# box is no larger than the pair needs, so that the cells around it keep
+# their place. The csr cells take the first part of the spine at the west
+# end, so the west pair stands just east of them.
+proc port_height {port} {
+    [[ord::get_db_block] findBTerm $port] getBBox
+}
+set half [expr {$top_gating_height * $dbu / 2.0}]
+set west_y [[port_height s_evt_tready] yCenter]
+hold_in_region west_port_gating $csr_high [expr {$csr_high + $top_gating_width * $dbu}] \
+    $top_west_gating_flops [expr {$west_y - $half}] [expr {$west_y + $half}]
+set east_y [[port_height m_vox_tvalid] yCenter]
+hold_in_region east_port_gating [expr {[$core xMax] - $top_gating_width * $dbu}] [$core xMax] \
+    $top_east_gating_flops [expr {$east_y - $half}] [expr {$east_y + $half}]
 
 # ===========================================================================
 # Global placement and scan chains

@@ -80,10 +80,12 @@ set top_edge_strap_gap   0.200
 # ---------------------------------------------------------------------------
 set top_place_density 0.70
 
-# Flops that gate the ready and valid of both stream ports, and how far from
-# the balance point of the two port budgets they may stand.
-set top_gating_flops  {u_clk_rst.u_core_rst_sync.q* u_clk_rst.core_rst_q_n*}
-set top_gating_reach  10.0
+# Flops that gate s_evt_tready and m_vox_tvalid, and the size of their
+# place beside each port.
+set top_west_gating_flops {u_clk_rst.u_core_rst_sync.q* u_clk_rst.core_rst_q_n*}
+set top_east_gating_flops {u_clk_rst.u_vox_rst_sync.q* u_clk_rst.vox_rst_q_n*}
+set top_gating_width      5.0
+set top_gating_height     2.16
 
 # The csr_clk divider and gate, and the width of their place at the spine's
 # west end.
