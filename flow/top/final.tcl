@@ -28,15 +28,17 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final/vgb_top.v
 # ===========================================================================
 # Extraction and final timing
 # ===========================================================================
-set ::clock_tree_built 1
-read_sdc [top_flow_sdc $final/vgb_top.flow.sdc]
 top_set_wire_rc
-
 extract_parasitics -ext_model_file $vgb_platform_dir/rcx_patterns.rules
 write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+
+# Read on the extracted tree, the constraints choose the register that the
+# port budgets count from as the sign-off command does.
+set ::clock_tree_built 1
+read_sdc [top_flow_sdc $final/vgb_top.flow.sdc]
 
 file delete $out/reports/final_slack.txt
 vgb_corner_slacks $out/reports/final_slack.txt final $corners

@@ -129,6 +129,10 @@ write_db $out/route/detailed.odb
 # m_vox_tready paths at FF that difference was 5 to 7 ps (run R18).
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. Read again on the routed
+# tree, they choose it as the sign-off command does.
+read_sdc [top_flow_sdc $out/route/vgb_top.flow.sdc]
 vgb_corner_slacks $slack_file detailed $corners
 set routed_misses 0
 foreach corner $corners {
