@@ -131,6 +131,12 @@ set top_trunk_balance_step 12
 set top_trunk_ndr          trunk_2s
 set top_trunk_spacing      {M6:M7 *2}
 
+# The output skid buffer's registers take m_vox_tready, the tightest input
+# of the top, and send m_vox_ with margin to spare, so they hang on a feed of
+# their own that the balance aims this much later.
+set top_late_clock_cells {u_pack.u_out_skid.*}
+set top_late_clock_skew  12
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------

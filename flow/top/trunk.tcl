@@ -94,7 +94,7 @@ proc trunk_view_latency {file} {
 # The partitions' clock pins hang straight on the taps, so that the tree
 # builder never moves them onto a tree of their own far from the column.
 proc trunk_build {} {
-    global top_trunk_buffer top_tap_buffer top_local_buffer
+    global top_trunk_buffer top_tap_buffer top_local_buffer top_late_clock_cells
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set dbu   [$block getDbUnitsPerMicron]
@@ -125,8 +125,9 @@ proc trunk_build {} {
     set tap_x [lsort -real [dict keys $columns]]
     set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
 
-    # each register to the nearest tap
+    # each register to the nearest tap, the late ones apart
     set column_sinks {}
+    set late_sinks {}
     foreach iterm $sinks {
         lassign [trunk_pin_point $iterm] x y
         set best 0
@@ -135,7 +136,17 @@ proc trunk_build {} {
                 set best $c
             }
         }
-        dict lappend column_sinks $best $iterm
+        set late 0
+        foreach pattern $top_late_clock_cells {
+            if {[string match $pattern [[$iterm getInst] getName]]} {
+                set late 1
+            }
+        }
+        if {$late} {
+            dict lappend late_sinks $best $iterm
+        } else {
+            dict lappend column_sinks $best $iterm
+        }
     }
 
     # local feeds, one a column
@@ -148,6 +159,12 @@ proc trunk_build {} {
             [dict get $column_sinks $c]]
         dict set ::trunk_groups clk_local_$c \
             [get_pins -of_objects [get_nets [trunk_net clk_local_$c]] -filter "direction == input"]
+        if {[dict exists $late_sinks $c]} {
+            lappend loads [trunk_buffer clk_late_$c $top_local_buffer $x [expr {$spine_y + 2.0}] \
+                [dict get $late_sinks $c]]
+            dict set ::trunk_groups clk_late_$c \
+                [get_pins -of_objects [get_nets [trunk_net clk_late_$c]] -filter "direction == input"]
+        }
         lappend tap_loads $loads
     }
 
@@ -187,9 +204,10 @@ proc trunk_build {} {
 # ===========================================================================
 # Each group of top registers is brought to the mean arrival of the
 # partitions' registers, that is the pin arrival plus the view's latency, by
-# buffers in front of its feed. A group that is late stays as it is.
+# buffers in front of its feed. The late groups aim that much later. A group
+# that is late stays as it is.
 proc trunk_balance {view corner} {
-    global top_trunk_balance_step
+    global top_trunk_balance_step top_late_clock_skew
     set latency [trunk_view_latency $view]
     set part_pins [get_pins -of_objects [get_cells -filter "ref_name == vgb_part" *] -filter "name == core_clk"]
     set target [expr {[trunk_mean_arrival $part_pins $corner] + $latency}]
@@ -200,6 +218,9 @@ proc trunk_balance {view corner} {
         set moved 0
         dict for {feed pins} $::trunk_groups {
             set gap [expr {$target - [trunk_mean_arrival $pins $corner]}]
+            if {[string match clk_late_* $feed]} {
+                set gap [expr {$gap + $top_late_clock_skew}]
+            }
             puts [format "trunk: round %d, %s %.1f ps early" $round $feed $gap]
             if {$gap > $top_trunk_balance_step} {
                 trunk_delay clk_delay_$added $feed
@@ -237,7 +258,7 @@ proc trunk_rules {} {
     global top_trunk_ndr top_trunk_spacing
     create_ndr -name $top_trunk_ndr -spacing $top_trunk_spacing
     foreach name $::trunk_cells {
-        if {![string match clk_local_* $name]} {
+        if {![string match clk_local_* $name] && ![string match clk_late_* $name]} {
             assign_ndr -ndr $top_trunk_ndr -net [trunk_net $name]
         }
     }
@@ -246,7 +267,7 @@ proc trunk_rules {} {
 proc trunk_keep {} {
     foreach name $::trunk_cells {
         set_dont_touch [get_cells $name]
-        if {![string match clk_local_* $name]} {
+        if {![string match clk_local_* $name] && ![string match clk_late_* $name]} {
             set_dont_touch [get_nets [trunk_net $name]]
         }
     }
