@@ -15,16 +15,16 @@ vgb_part,timed_endpoints,35490
 vgb_part,wire_length_um,237632
 vgb_top,bench_drain_cycles_per_tile,63
 vgb_top,bench_events_per_kcycle,1996
-vgb_top,cell_area_um2,5277.46
+vgb_top,cell_area_um2,5275.36
 vgb_top,core_area_um2,177055
 vgb_top,die_area_um2,177634
 vgb_top,excepted_endpoints,32
 vgb_top,exceptions,8
-vgb_top,hold_slack_ns,0.006816
+vgb_top,hold_slack_ns,0.012634
 vgb_top,max_delays_ns,0.714
 vgb_top,period_ns,0.714
 vgb_top,power_mw,459.725
-vgb_top,setup_slack_ns,0.016028
-vgb_top,synth_cells,25937
+vgb_top,setup_slack_ns,0.001602
+vgb_top,synth_cells,25940
 vgb_top,timed_endpoints,29818
-vgb_top,wire_length_um,322644
+vgb_top,wire_length_um,323587
