@@ -275,8 +275,9 @@ FF     346.6 ps     362.7 ps
 
 The ports hold the block's least margins. In R10 the worst setup path of the
 top was an ``s_evt_tvalid`` input path (+18.7 ps at SS) and its worst hold
-path an ``m_vox_tready`` input path (+5.5 ps at FF). In R23 they are the same ports
-at +16.0 ps and +6.8 ps.
+path an ``m_vox_tready`` input path (+5.5 ps at FF). In R24 the worst setup
+path is again an ``s_evt_tvalid`` input path, at +1.6 ps, and the worst hold
++12.6 ps at FF.
 
 The reset inputs have no budget against a clock. The path from each reset pin
 to its synchronizers is bounded to one core_clk period (714 ps) in both
@@ -367,15 +368,18 @@ the faults that the manufacturability report counts in the routed layouts.
 =================================================== ========= ==============
 Rule                                                Level     Faults
 =================================================== ========= ==============
-Clock wire above the leaf buffers on M4 and M5 only vgb_part  0 (R13)
-Clock wire above the leaf buffers on M6 and M7 only vgb_top   0 (R13)
-A free site (0.054 um) or a filler on each side of  both      0 (R13)
+Clock wire above the leaf buffers on M4 and M5 only vgb_part  0 (R24)
+Clock wire above the leaf buffers on M6 and M7 only vgb_top   0 (R24)
+A free site (0.054 um) or a filler on each side of  both      0 (R24)
 every cell with five or more signal pins
-No signal wire on the kept tracks of M6 and M7      both      0 (R13)
+No signal wire on the kept tracks of M6 and M7      both      0 (R24)
 =================================================== ========= ==============
 
-``make handoff`` repeats the three counts for the layouts that the views are
-written from (section 2.2). The top's trunk keeps the least width and twice
+The clock counts cover every net from core_clk down to the inputs of the
+leaf buffers, through the clock gates: at the top the trunk, the taps, the
+csr_clk gate's feed and the csr_clk tree, and in the partition the nets into
+and behind the register files' clock gates. ``make handoff`` repeats the
+three counts for the layouts that the views are written from (section 2.2). The top's trunk keeps the least width and twice
 the least spacing on M6 and M7 (Design Specification, section 8).
 
 5 Power
@@ -471,8 +475,8 @@ following table gives the split with the recorded figures.
 ========= ======= ================================== ==========
 Level     Share   Recorded drop, VDD and VSS         Result
 ========= ======= ================================== ==========
-vgb_part  1.0%    0.27% and 0.26% (1.92 mV)          Pass (R23)
-vgb_top   2.0%    1.80% (12.6 mV) and 1.64% (11.5    Pass (R23)
+vgb_part  1.0%    0.27% and 0.27% (1.91 mV)          Pass (R24)
+vgb_top   2.0%    1.80% (12.6 mV) and 1.64% (11.5    Pass (R24)
                   mV), fed along the M9 straps
 Block     3.0%    2.07% on VDD and 1.90% on VSS, the Pass
                   sums of the unrounded figures

@@ -64,6 +64,12 @@ R23   vgb_top  placement    -53.8        -125.3    +22.9    n/a        n/a     n
 R23   vgb_top  routed       +13.5        0.0       +11.8    n/a        0       n/a
 R23   vgb_top  whole run    +16.0        0.0       +6.8     n/a        0       5,277
 R23   flat     both modes   +10.4        0.0       +9.2     n/a        n/a     n/a
+R24   vgb_part routed       +16.3        0.0       +10.3    n/a        0       5,952
+R24   vgb_part whole run    +26.0        0.0       +10.0    n/a        0       5,952
+R24   vgb_top  placement    -5.2         -5.2      +22.6    n/a        n/a     n/a
+R24   vgb_top  routed       +5.9         0.0       +12.5    n/a        0       n/a
+R24   vgb_top  whole run    +1.6         0.0       +12.6    n/a        0       5,275
+R24   flat     both modes   +7.4         0.0       +10.3    n/a        n/a     n/a
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -98,3 +104,4 @@ number.
 - R21 ``make signoff`` with the short reset pulse test
 - R22 Release 1.1 runs
 - R23 Drain channels, register-file pin edges and ``make signoff``
+- R24 Clock net list, port gating at the ports and sign-off
