@@ -620,9 +620,8 @@ Close marker with events in flight  Slots close after those events are written
 Event of a third window             Cells with no slot dropped and counted
 New tile against a slot being freed Free for an event taken on ``s_evt_``
                                     after the tile's last beat is taken on
-                                    ``m_vox_``, not for one taken before the
-                                    tile's first beat appears there, either
-                                    in between
+                                    ``m_vox_``, and free or not for one
+                                    taken before
 Window start needs tag in use       Input held until that window has left
 AXI4-Lite read and write together   Write first, then the read sees it
 Read of a counter while counting    The value of one core_clk cycle between
