@@ -70,6 +70,10 @@ R24   vgb_top  placement    -5.2         -5.2      +22.6    n/a        n/a     n
 R24   vgb_top  routed       +5.9         0.0       +12.5    n/a        0       n/a
 R24   vgb_top  whole run    +1.6         0.0       +12.6    n/a        0       5,275
 R24   flat     both modes   +7.4         0.0       +10.3    n/a        n/a     n/a
+R25   vgb_top  sign-off A   +3.6         0.0       +9.1     n/a        n/a     n/a
+R25   vgb_top  sign-off B   -1.8         -2.8      +12.0    n/a        n/a     n/a
+R25   vgb_part release      +26.0        0.0       +10.0    n/a        0       5,952
+R25   vgb_top  release      +1.6         0.0       +12.6    n/a        0       5,275
 ===== ======== ============ ============ ========= ======== ========== ======= ===========
 
 "adj" marks overflow against the capacity that the routing stage reduces at
@@ -105,3 +109,4 @@ number.
 - R22 Release 1.1 runs
 - R23 Drain channels, register-file pin edges and ``make signoff``
 - R24 Clock net list, port gating at the ports and sign-off
+- R25 Trunk balance trials and release 1.2 runs
